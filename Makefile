@@ -1,0 +1,25 @@
+SHELL := /bin/bash
+CONFIG := signoff/cluster_icache.toml
+BUILD := build
+
+.PHONY: all bench mutants coverage early check-floorplan ci signoff clean
+
+all: place
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+include protocol/model.mk
+include flow/flow.mk
+
+early: place
+	signoff run $(CONFIG) --early $(BUILD)/flow/placed.odb
+
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model
