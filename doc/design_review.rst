@@ -60,8 +60,9 @@ Findings
        before the invalidate. A slice-enable change collided the same way.
      - high
      - Packets pass the same stages as beats, so a packet acts after every beat
-       before it. The clear wins over a set on the same edge, and open fills
-       are marked dropped.
+       before it, open fills are marked dropped, and a beat and a packet can
+       no longer act on the same edge. The clear is still given priority.
+       The protocol model found that collision unreachable.
      - Bench: the gap between the last beat and an invalidate-all packet swept
        from zero to four cycles, and the same for a slice-enable packet. The
        slice pipeline model of the protocol check covers the pair.
@@ -85,8 +86,10 @@ Findings
        refused by a compare against all four. The core orders the replays of
        its own warps.
      - Bench: a fixed-latency L2 model with misses from every port to one slice
-       and a bound on replays per fetch. Forward progress in the protocol
-       model.
+       and a bound on replays per fetch, for at most four lines in a set. The
+       protocol model showed that with more lines in one set than ways a line
+       can be evicted before its port replays, so the bound holds only for
+       such a working set.
    * - R7
      - With macros counted in utilisation, a strip of one eleventh of the free
        area gave 52.4%, not 55%, and the first outline (238 by 158 um) was 28%

@@ -97,11 +97,12 @@ Misses and refills
 ------------------
 
 A lookup that misses in cycle g + 2 tries to open a fill in cycle g + 3. It
-opens one when the slice is enabled, found no parity error and had no tag hit
-(a fill conflict on a line that is not present still counts as a miss here),
-the port's own miss register in that slice is free, no open register of the
-slice holds the same line, and no open, not dropped register of the slice holds
-the same set and the way that the set's victim pointer names. Opening the fill
+opens one when the slice is enabled, found no parity error, had no tag hit and
+met no fill write in its lookup cycle, the port's own miss register in that
+slice is free, fewer than four of the slice's L2 requests are waiting in the
+fill unit, no open register of the slice holds the same line, and no open, not
+dropped register of the slice holds the same set and the way that the set's
+victim pointer names. Opening the fill
 invalidates that way, advances the pointer, and queues an L2 request for the
 line. The request appears on ``l2_req_valid`` in cycle g + 6 at the earliest.
 Requests from one slice
@@ -110,7 +111,11 @@ leave in the order of allocation, and the slices are served round robin.
 ``l2_req_valid`` and ``l2_req_line`` come from a register. When the hub
 takes a request (``l2_req_valid`` and ``l2_req_ready`` high in a cycle), the
 next request, if any, is shown in the following cycle. A line is requested once
-for each allocation.
+for each allocation. Outside configuration packets and resets, a line is never
+requested while an earlier request for it has not received all four beats.
+After a packet or a reset, a second request for a line can leave while the
+hub still owes beats of the first. The beats that arrive after the register
+has closed are discarded.
 
 Refill beats
 ~~~~~~~~~~~~
@@ -133,8 +138,9 @@ L2 contract
 The bench's L2 model answers every request with four beats, in any order and
 at any time, each carrying the line's data as it is when the beat is sent. A
 memory change is followed by an invalidate-all packet. The cache then never
-returns data that the L2 held before the last invalidate-all packet that the
-cache received before the request's lookup.
+returns data that the L2 held before the last invalidate-all packet that acted
+(at the end of its cycle p + 1) before the request's lookup cycle. A lookup in
+cycle p + 1 can still return the data of before the packet.
 
 Configuration packets
 ---------------------
@@ -157,8 +163,8 @@ Bits    Field                 Action
 
 Invalidate-all, and an enable write that changes the enables, clear every valid
 bit and mark every open miss register dropped, at the end of cycle p + 1. A
-register that opens on that edge is dropped too. The clear wins over a fill's
-valid set on the same edge. Lookups in cycle p + 2 or later see the result.
+register that opens on that edge is dropped too. A beat and a packet never
+act on the same edge, because both pass the refill register. Lookups in cycle p + 2 or later see the result.
 A lookup in cycle p + 1 sees the state before the packet.
 
 A new enable value is used by the slices from cycle p + 2 (a lookup in a
@@ -206,9 +212,10 @@ Two ports request the same line in one cycle          The heads arbitrate as abo
                                                       looked up opens the fill and the second is answered with a miss
                                                       (line already being filled).
 Two ports request different slices in one cycle       No interaction; both are granted in the same cycle.
-A read and a fill write in one SRAM cycle             The write wins. The read is answered with a miss (fill conflict).
+A read and a fill write in one SRAM cycle             The write wins. The read is answered with a miss (fill conflict)
+                                                      and opens no fill.
 A miss while its port's register in the slice is      Miss, no fill opened, pointer unchanged.
-open
+open, or while four of the slice's requests wait
 A miss on a line that a register of the slice is      Miss, no second request for the line.
 already filling
 A miss whose victim way is being filled               Miss, no fill opened, pointer unchanged.
@@ -219,6 +226,8 @@ Last beat in cycle f, invalidate-all in cycle p       p = f: impossible (one tra
 Last beat, then an enable-change packet               As for invalidate-all.
 Packet, then the last beat of a fill open before it   The register was dropped; the beat closes it and the line stays
                                                       invalid. The next lookup misses and opens a new fill.
+More lines missed in one set than it has ways         A line can be evicted before its port replays, so replays are
+                                                      bounded only while at most four lines of a set are fetched.
 Parity error in a valid way (checking enabled)        Every such way of the set is invalidated at the end of g + 3; the
                                                       request is answered with a miss; no fill is opened by it.
 Request reaching a slice disabled since its transfer  Miss, no fill opened. The replay is mapped to the new serving

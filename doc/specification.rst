@@ -144,8 +144,10 @@ the line address, the victim way, a 4-bit beat mask and a dropped flag.
 A lookup that misses allocates its port's register in cycle g + 3 when all of
 these hold:
 
-- the slice is enabled and no parity error was found,
+- the slice is enabled, no parity error was found and no fill write took
+  the SRAM port in the lookup cycle,
 - its port's register in that slice is free,
+- fewer than four of the slice's L2 requests are waiting in the fill unit,
 - no open register of the slice holds the same line,
 - no open register of the slice that is not dropped holds the same set and the
   way that the set's victim pointer names.
@@ -160,7 +162,22 @@ unchanged.
 The fill unit keeps one request queue of four entries for each slice. Its
 output register drives ``l2_req_valid`` and ``l2_req_line``, and is loaded
 from the slices' queues in round-robin order whenever it is empty or
-``l2_req_ready`` is high.
+``l2_req_ready`` is high. Each slice counts its requests that have not yet
+left its queue for the output register, and opens no fill while four are
+waiting. An open register does not bound that count, because beats of another
+request for the same line (a request from before a reset, or another slice's
+request after an enable change) can close a register while its own request is
+still queued.
+
+A lookup that meets a fill write opens no fill, even for a line that is not
+present. The write may be the last beat of that same line, which closes its
+register on that edge, so an allocation one cycle later would open a second
+fill for a line that has just become valid.
+
+A replaying request is bounded in its replays while the lines that the ports
+miss on in one set of a slice are no more than its four ways. With more, a
+line can be evicted between its fill closing and its port's replay, as in any
+set-associative cache.
 
 Every refill beat carries its line address and beat number, may arrive in any
 order and may interleave with beats of other lines. The refill channel has no
@@ -185,8 +202,9 @@ and passes the same stages as a beat, so it acts at the end of cycle p + 1 and
 therefore after every beat that arrived before it. The packet's fields are
 listed in doc/interface.rst. Invalidate-all, and any change of the slice
 enables, clears every valid bit of every slice and sets the dropped flag of
-every open miss register, including one allocated on that same edge. The
-clear wins over a fill's valid set on the same edge. A dropped register still
+every open miss register, including one allocated on that same edge. A beat
+and a packet never occupy the refill register together, so a fill's valid set
+and the clear never meet on one edge. A dropped register still
 collects its beats, so that the line is not requested again while its old
 fill is outstanding, and then closes without setting a valid bit.
 
@@ -201,8 +219,12 @@ The parity-inject field arms each slice so that its next tag write stores
 inverted parity, which lets a test reach the checker from the ports.
 
 The miss flag therefore has six causes: tag miss, fill conflict, miss register
-busy (including a busy victim way), line already being filled, request
-reaching a disabled slice, and parity error.
+busy (including a busy victim way and a full request queue), line already
+being filled, request reaching a disabled slice, and parity error.
+
+The miss, refill, configuration and replay rules were model-checked before the
+slice and fill unit were written. The models, their sizes and their findings
+are described in doc/protocol_model.rst.
 
 Reset
 -----
