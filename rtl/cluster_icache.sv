@@ -199,6 +199,7 @@ module cluster_icache #(
   logic [255:0]      fill_data;
   logic [3:0]        slice_l2_req_valid;
   logic [3:0][32:0]  slice_l2_req_line;
+  logic [3:0]        slice_l2_req_taken;
   logic [3:0]        slice_out_valid;
   logic [3:0][1:0]   slice_out_port;
   logic [3:0]        slice_out_hit;
@@ -226,6 +227,7 @@ module cluster_icache #(
     .fill_data(fill_data),
     .l2_req_valid(slice_l2_req_valid[0]),
     .l2_req_line(slice_l2_req_line[0]),
+    .l2_req_taken(slice_l2_req_taken[0]),
     .out_valid(slice_out_valid[0]),
     .out_port(slice_out_port[0]),
     .out_hit(slice_out_hit[0]),
@@ -254,6 +256,7 @@ module cluster_icache #(
     .fill_data(fill_data),
     .l2_req_valid(slice_l2_req_valid[1]),
     .l2_req_line(slice_l2_req_line[1]),
+    .l2_req_taken(slice_l2_req_taken[1]),
     .out_valid(slice_out_valid[1]),
     .out_port(slice_out_port[1]),
     .out_hit(slice_out_hit[1]),
@@ -282,6 +285,7 @@ module cluster_icache #(
     .fill_data(fill_data),
     .l2_req_valid(slice_l2_req_valid[2]),
     .l2_req_line(slice_l2_req_line[2]),
+    .l2_req_taken(slice_l2_req_taken[2]),
     .out_valid(slice_out_valid[2]),
     .out_port(slice_out_port[2]),
     .out_hit(slice_out_hit[2]),
@@ -310,6 +314,7 @@ module cluster_icache #(
     .fill_data(fill_data),
     .l2_req_valid(slice_l2_req_valid[3]),
     .l2_req_line(slice_l2_req_line[3]),
+    .l2_req_taken(slice_l2_req_taken[3]),
     .out_valid(slice_out_valid[3]),
     .out_port(slice_out_port[3]),
     .out_hit(slice_out_hit[3]),
@@ -371,6 +376,7 @@ module cluster_icache #(
     .l2_fill_data(l2_fill_data),
     .slice_l2_req_valid(slice_l2_req_valid),
     .slice_l2_req_line(slice_l2_req_line),
+    .slice_l2_req_taken(slice_l2_req_taken),
     .fill_valid(fill_valid),
     .fill_line(fill_line),
     .fill_beat(fill_beat),

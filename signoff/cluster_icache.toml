@@ -19,3 +19,6 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[macro]]
+name = "fakeram_256x128"
