@@ -21,7 +21,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=contention", "+test=backtoback", "+test=fills +seed=1",
+                 "+test=fills +seed=2", "+test=config", "+test=reset", "+test=review", "+test=disable",
+                 "+test=replay", "+test=random +seed=3", "+test=random +seed=4"]
   },
   "spec": "doc/specification.rst",
   "model": "model/icache_model.sv",
