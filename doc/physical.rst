@@ -53,7 +53,7 @@ site, so no row and no cell lies between them. The field is centred west to
 east, which leaves the west and east columns about equal.
 
 The macro row is centred between the south edge of the core and the B0 north
-edge, so that both bands keep the same height in B0. Its lower edge is rounded
+edge, so that the two bands are of about the same height in B0. Its lower edge is rounded
 to a multiple of 2.16 um from the die origin, the common multiple of the row
 height and the M4 pitch (0.048 um), so that every M4 pin of a macro lies on an
 M4 track.
@@ -160,7 +160,36 @@ worst slack of -47 ps or better.
 Trial placement runs
 --------------------
 
-No trial placement of the RTL has run yet. The floorplan, power grid,
-placement, report and check scripts have run on a development netlist with the
-real ports and macro instances, but its figures say nothing about this design
-and are not recorded here.
+Trial placement run 1 took the first complete RTL through synthesis, floorplan,
+power grid and placement with ``NUM_CORES`` = 4.
+
+=======================================  ======================================
+Figure                                   Trial placement run 1
+=======================================  ======================================
+Cells after synthesis                    36,591 (13,416 flip-flops, 383 ICGs)
+Cell area after synthesis                6,289.5 um2
+Cell area with scan flops                7,495.8 um2
+Expected cell area (x 1.10)              8,245.4 um2
+Core                                     203.958 x 136.080 um (27,754.6 um2)
+Die                                      208.278 x 140.400 um
+Aspect                                   1.499
+Free area                                16,518.8 um2
+West column                              x 2.160 to 17.226 um (15.07 um)
+Macro field                              x 17.226 to 191.086 um
+East column                              x 191.086 to 206.118 um (15.03 um)
+South band                               y 2.160 to 23.760 um (21.60 um)
+Macro row                                y 23.760 to 107.760 um
+North band                               y 107.760 to 138.240 um (30.48 um)
+B0 strip                                 7.29 um (B0 north edge at y 130.950 um)
+Utilisation after placement              47.3% (taps included)
+Routing congestion at global placement   0.999 (weighted, placer's estimate)
+Global route after placement             no overflow, 31.0% of resources used
+=======================================  ======================================
+
+Two clock gates of the fill unit (``u_refill_control_gate`` and
+``u_refill_data_gate``) have their enable tied to 1. OpenSTA passes no clock
+through an ICG whose enable is constant, so the refill register and everything
+it drives (1,317 endpoints, among them the write data of every macro) were not
+timed, and the flow report failed on them. The slack of the remaining paths
+after placement is therefore not a figure for the design, and the run is kept
+only for the floorplan figures above.

@@ -35,8 +35,7 @@ mkdir -p build/ci
 step lock signoff lock
 step function verdict build/ci/function.log signoff run "$config" --only lock,design,bench,mutants
 step flow make flow-ci
-step early verdict build/ci/early.log signoff run "$config" --early build/flow/global_place.odb
-step floorplan make check-floorplan
+step early verdict build/ci/early.log signoff run "$config" --early build/flow/global.odb
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

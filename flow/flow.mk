@@ -1,0 +1,80 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+FLOW_OUT = $(abspath $(FLOW_BUILD))
+FLOW_CORES ?= 4
+
+# DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN.
+# The platform sets DONT_USE_CELLS itself, so it is given on the command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+FLOW_RTL ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json))
+FLOW_SDC = $(FLOW_ROOT)/constraints/flow.sdc
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_OUT) RESULTS_DIR=$(FLOW_OUT)/results LOG_DIR=$(FLOW_OUT)/logs \
+	REPORTS_DIR=$(FLOW_OUT)/reports OBJECTS_DIR=$(FLOW_OUT)/objects \
+	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	VERILOG_FILES='$(FLOW_RTL)' FLOW_BUILD=$(FLOW_OUT) FLOW_ROOT=$(FLOW_ROOT)
+
+# run one own stage in openroad with the flow's settings
+flow_stage = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+
+# A stamp holds the hashes of a stage's inputs, the previous stamp included,
+# and is rewritten only when they change, so a stage reruns on a change of
+# content and never on a date alone.
+define flow_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(FLOW_DONT_USE) $(FLOW_RTL)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.PHONY: synth floorplan pdn global place timing check-floorplan flow-ci FORCE
+
+$(FLOW_OUT)/synth.stamp: $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/flow/config.mk FORCE
+	$(flow_hash)
+$(FLOW_OUT)/floorplan.stamp: $(FLOW_OUT)/synth.stamp $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl taps.tcl libs.tcl) FORCE
+	$(flow_hash)
+$(FLOW_OUT)/pdn.stamp: $(FLOW_OUT)/floorplan.stamp $(FLOW_ROOT)/flow/pdn.tcl FORCE
+	$(flow_hash)
+$(FLOW_OUT)/global.stamp: $(FLOW_OUT)/pdn.stamp $(addprefix $(FLOW_ROOT)/flow/,global_place.tcl constraints.tcl) $(FLOW_SDC) FORCE
+	$(flow_hash)
+$(FLOW_OUT)/place.stamp: $(FLOW_OUT)/global.stamp $(FLOW_ROOT)/flow/place.tcl FORCE
+	$(flow_hash)
+
+# synthesis in ORFS
+$(FLOW_OUT)/results/1_synth.odb: $(FLOW_OUT)/synth.stamp
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(FLOW_OUT)/results/1_2_yosys.v $(FLOW_OUT)/results/1_synth.v
+
+$(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.stamp | $(FLOW_OUT)/results/1_synth.odb
+	$(call flow_stage,floorplan)
+
+$(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/pdn.stamp | $(FLOW_OUT)/floorplan.odb
+	$(call flow_stage,pdn)
+
+$(FLOW_OUT)/global.odb: $(FLOW_OUT)/global.stamp | $(FLOW_OUT)/pdn.odb
+	$(call flow_stage,global_place)
+
+$(FLOW_OUT)/placed.odb: $(FLOW_OUT)/place.stamp | $(FLOW_OUT)/global.odb
+	$(call flow_stage,place)
+
+synth: $(FLOW_OUT)/results/1_synth.odb
+floorplan: $(FLOW_OUT)/floorplan.odb
+pdn: $(FLOW_OUT)/pdn.odb
+global: $(FLOW_OUT)/global.odb
+place: $(FLOW_OUT)/placed.odb timing
+
+# checks and timing of the placed design, with a global route for congestion
+timing: $(FLOW_OUT)/placed.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report.tcl RUN_LOG_NAME_STEM=report_placed REPORT_ODB=$< REPORT_ROUTE=1
+
+check-floorplan: $(FLOW_OUT)/placed.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$<
+
+# the same checks through global placement, and the floorplan targets
+flow-ci: $(FLOW_OUT)/global.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report.tcl RUN_LOG_NAME_STEM=report_global REPORT_ODB=$<
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$<
