@@ -29,26 +29,19 @@ module fill_unit (
 );
 
   // refill register
-  // the channel has no backpressure, so both banks are clocked in every cycle
+  // the channel has no backpressure, so the valid flags load in every cycle
+  // and the data bank is gated only by reset
   logic packet_valid;
-  logic refill_control_clk;
   logic refill_data_clk;
 
-  clock_gate u_refill_control_gate (
-    .clk(clk),
-    .enable(1'b1),
-    .test_enable(scan_enable),
-    .gated_clk(refill_control_clk)
-  );
-
-  always_ff @(posedge refill_control_clk) begin
+  always_ff @(posedge clk) begin
     fill_valid <= !reset & l2_fill_valid & !l2_fill_config;
     packet_valid <= !reset & l2_fill_valid & l2_fill_config;
   end
 
   clock_gate u_refill_data_gate (
     .clk(clk),
-    .enable(1'b1),
+    .enable(!reset),
     .test_enable(scan_enable),
     .gated_clk(refill_data_clk)
   );
@@ -168,14 +161,16 @@ module fill_unit (
   logic [1:0]       last_served;
   logic [3:0]       chosen;
   logic [1:0]       chosen_slice;
+  logic [1:0]       candidate;
   logic [32:0]      chosen_line;
 
   always_comb begin
     chosen = '0;
     chosen_slice = last_served;
     for (int step = 4; step >= 1; step--) begin
-      if (queue_valid[2'(last_served + 2'(step))])
-        chosen_slice = 2'(last_served + 2'(step));
+      candidate = last_served + step[1:0];
+      if (queue_valid[candidate])
+        chosen_slice = candidate;
     end
     if (|queue_valid)
       chosen[chosen_slice] = 1'b1;

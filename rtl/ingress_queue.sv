@@ -25,14 +25,17 @@ module ingress_queue (
 
   // slice map, one serving slice per home value
   logic [3:0][1:0]    serving_by_home;
+  logic [3:0][1:0]    candidate;
   logic [1:0]         fetch_slice;
 
+  // candidates are kept unsigned, since a signed index of -1 reads as unknown
   always_comb begin
     for (int home = 0; home < 4; home++) begin
-      serving_by_home[home] = 2'(home);
+      serving_by_home[home] = home[1:0];
       for (int step = 3; step >= 0; step--) begin
-        if (slice_enable[2'(home + step)])
-          serving_by_home[home] = 2'(home + step);
+        candidate[home] = home[1:0] + step[1:0];
+        if (slice_enable[candidate[home]])
+          serving_by_home[home] = candidate[home];
       end
     end
   end
