@@ -17,31 +17,31 @@ cycle in which both are high.
 Ports
 -----
 
-=================  =====  ===  ====  ====================================================
-Port               Width  Dir  Edge  Function
-=================  =====  ===  ====  ====================================================
-``clk``            1      in   S     clock
-``rst_n``          1      in   S     reset, active low, synchronous
-``scan_enable``    1      in   S     scan shift enable; 0 in functional mode
-``scan_in``        8      in   S     scan chain inputs
-``scan_out``       8      out  S     scan chain outputs; 0 until the chains are stitched
-``fetchN_valid``   1      in   W     request valid (N = 0 to 3)
-``fetchN_ready``   1      out  W     queue can accept a request; registered
-``fetchN_addr``    40     in   W     byte address; bits 4:0 are ignored
-``fetchN_warp``    8      in   W     warp ID, returned with the response
-``respN_valid``    1      out  E     response valid
-``respN_hit``      1      out  E     1: data holds the chunk; 0: miss, the core replays
-``respN_warp``     8      out  E     warp ID of the request
-``respN_data``     256    out  E     the 32-byte chunk, byte 0 in bits 7:0
-``l2_req_valid``   1      out  N     L2 request valid
-``l2_req_ready``   1      in   N     hub accepts the request
-``l2_req_line``    33     out  N     line address (address bits 39:7)
-``l2_fill_valid``  1      in   N     refill beat or configuration packet valid
-``l2_fill_config`` 1      in   N     1: configuration packet; 0: refill beat
-``l2_fill_line``   33     in   N     line address of the beat
-``l2_fill_beat``   2      in   N     chunk number of the beat within its line
-``l2_fill_data``   256    in   N     beat data, or the packet's fields
-=================  =====  ===  ====  ====================================================
+==================  =====  ===  ====  ====================================================
+Port                Width  Dir  Edge  Function
+==================  =====  ===  ====  ====================================================
+``clk``             1      in   S     clock
+``rst_n``           1      in   S     reset, active low, synchronous
+``scan_enable``     1      in   S     scan shift enable; 0 in functional mode
+``scan_in``         8      in   S     scan chain inputs
+``scan_out``        8      out  S     scan chain outputs; 0 until the chains are stitched
+``fetchN_valid``    1      in   W     request valid (N = 0 to 3)
+``fetchN_ready``    1      out  W     queue can accept a request; registered
+``fetchN_addr``     40     in   W     byte address; bits 4:0 are ignored
+``fetchN_warp``     8      in   W     warp ID, returned with the response
+``respN_valid``     1      out  E     response valid
+``respN_hit``       1      out  E     1: data holds the chunk; 0: miss, the core replays
+``respN_warp``      8      out  E     warp ID of the request
+``respN_data``      256    out  E     the 32-byte chunk, byte 0 in bits 7:0
+``l2_req_valid``    1      out  N     L2 request valid
+``l2_req_ready``    1      in   N     hub accepts the request
+``l2_req_line``     33     out  N     line address (address bits 39:7)
+``l2_fill_valid``   1      in   N     refill beat or configuration packet valid
+``l2_fill_config``  1      in   N     1: configuration packet; 0: refill beat
+``l2_fill_line``    33     in   N     line address of the beat
+``l2_fill_beat``    2      in   N     chunk number of the beat within its line
+``l2_fill_data``    256    in   N     beat data, or the packet's fields
+==================  =====  ===  ====  ====================================================
 
 Outputs are zero when they carry nothing: ``respN_hit``, ``respN_warp`` and
 ``respN_data`` are zero whenever ``respN_valid`` is low, ``respN_data`` is zero
@@ -54,8 +54,9 @@ Fetch
 -----
 
 Outside reset, ``fetchN_ready`` is high in a cycle exactly when the queue
-holds fewer than four requests at the start of that cycle. A request is written into its queue at the
-end of the cycle of its transfer, and is a queue head from the next cycle on.
+holds fewer than four requests at the start of that cycle. A request is
+written into its queue at the end of the cycle of its transfer, and is a queue
+head from the next cycle on.
 
 Each port's responses come back in the order of its requests. A request granted
 in cycle g is answered in cycle g + 5. With an empty queue and no other head

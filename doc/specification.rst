@@ -56,17 +56,17 @@ records).
 Units
 -----
 
-======================  =====================================  =====  =======================
-Unit                    Module                                 Count  Placement
-======================  =====================================  =====  =======================
-Ingress queue           ``ingress_queue``                      4      west column
-Request crossbar        ``request_crossbar``, ``slice_arbiter``  1, 4   west column
-Cache slice             ``cache_slice``, ``tag_array``,        4, 8,  macro row, both bands
-                        ``data_ram``                           8
-Return crossbar         ``return_crossbar``                    1      east column
-Fill unit               ``fill_unit``                          1      north band
-Clock gate              ``clock_gate``                         many   beside each bank
-======================  =====================================  =====  =======================
+======================  =======================================  =======  =======================
+Unit                    Module                                   Count    Placement
+======================  =======================================  =======  =======================
+Ingress queue           ``ingress_queue``                        4        west column
+Request crossbar        ``request_crossbar``, ``slice_arbiter``  1, 4     west column
+Cache slice             ``cache_slice``, ``tag_array``,          4, 8, 8  macro row, both bands
+                        ``data_ram``
+Return crossbar         ``return_crossbar``                      1        east column
+Fill unit               ``fill_unit``                            1        north band
+Clock gate              ``clock_gate``                           383      beside each bank
+======================  =======================================  =======  =======================
 
 Pipeline
 --------
@@ -244,12 +244,12 @@ There is one clock domain and no crossing.
 Modes and clocking
 ------------------
 
-======  ===================  ===========  ======  ===========================
-Mode    Clock (SDC name)     Source       Period  Case analysis at sign-off
-======  ===================  ===========  ======  ===========================
+======  ===================  ============  ======  ===========================
+Mode    Clock (SDC name)     Source        Period  Case analysis at sign-off
+======  ===================  ============  ======  ===========================
 func    ``core_clk``         port ``clk``  943 ps  ``scan_enable`` = 0
 shift   ``scan_clk``         port ``clk``  10 ns   ``scan_enable`` = 1
-======  ===================  ===========  ======  ===========================
+======  ===================  ============  ======  ===========================
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. Port
 budgets count from the mean clock arrival at the registers. The flow's own SDC

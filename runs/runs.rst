@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is in picoseconds, for the
+``func`` mode at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of
+setup uncertainty, and clocks ideal until the clock tree exists. Area is the
+standard-cell area from synthesis, macros excluded. A dash means that the
+stage was not reached or the figure was not taken.
+
+=====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
+Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC    Area um2  Record
+=====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
+1      2f0688b        placement (failed)   --      --       --      0         --     6,518     r01_untimed_refill.rst
+2      bdca97c        placement            +4.7    0        --      0         --     6,537     r02_trial_placement.rst
+=====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
+
+Runs of the function checks:
+
+=====  =============  ==================================================  ==========================
+Run    RTL commit     Result                                              Record
+=====  =============  ==================================================  ==========================
+F1     2f0688b        bench passes on RTL, mutant baseline fails          r03_mutant_baseline.rst
+F2     bdca97c        design, bench and mutants pass, five survivors      r03_mutant_baseline.rst
+=====  =============  ==================================================  ==========================
+
+The first synthesis and the choice of ``LINES_PER_SLICE`` are recorded in
+r00_trial_synthesis.rst.
