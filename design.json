@@ -23,13 +23,13 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=contention", "+test=backtoback", "+test=fills +seed=1",
                  "+test=fills +seed=2", "+test=config", "+test=reset", "+test=review", "+test=disable",
-                 "+test=replay", "+test=random +seed=3", "+test=random +seed=4"]
+                 "+test=replay,ways", "+test=random +seed=3", "+test=random +seed=4"]
   },
   "spec": "doc/specification.rst",
   "model": "model/icache_model.sv",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": "bench_fetches_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Energy behaviour of NUCA caches in CMPs (Bardine et al.), section II"]}
 }

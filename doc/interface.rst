@@ -98,14 +98,17 @@ Misses and refills
 ------------------
 
 A lookup that misses in cycle g + 2 tries to open a fill in cycle g + 3. It
-opens one when the slice is enabled, found no parity error, had no tag hit and
-met no fill write in its lookup cycle, the port's own miss register in that
-slice is free, fewer than four of the slice's L2 requests are waiting in the
-fill unit, no open register of the slice holds the same line, and no open, not
+opens one when the slice is enabled in both cycles g + 2 and g + 3, the lookup
+found no parity error, had no tag hit and met no fill write, the port's own
+miss register in that slice is free, fewer than four of the slice's L2
+requests are waiting in the fill unit, no open register of the slice holds the same line, and no open, not
 dropped register of the slice holds the same set and the way that the set's
 victim pointer names. Opening the fill
 invalidates that way, advances the pointer, and queues an L2 request for the
 line. The request appears on ``l2_req_valid`` in cycle g + 6 at the earliest.
+A request is waiting from its allocation until it is loaded into the output
+register that drives ``l2_req_line``, so the request shown there no longer
+counts against the four.
 Requests from one slice
 leave in the order of allocation, and the slices are served round robin.
 
