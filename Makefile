@@ -14,6 +14,7 @@ mutants:
 
 include protocol/model.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/placed.odb

@@ -1,0 +1,34 @@
+CHECKS_SYNTH ?= build/flow/results/1_synth.v
+CHECKS_PLACED ?= build/flow/placed.odb
+# the latest stitched database, and the latest with a clock tree
+SCAN_DB ?= $(firstword $(wildcard build/flow/final.odb build/flow/cts.odb build/flow/scan.odb) build/flow/scan.odb)
+SCAN_CHAINS ?= build/flow/scan_chains.txt
+SKEW_DB ?= $(firstword $(wildcard build/flow/final.odb build/flow/cts.odb) build/flow/cts.odb)
+SKEW_SPEF ?=
+
+.PHONY: checks xcheck slvt scan-shift skew
+
+xcheck:
+	scripts/xcheck.sh
+
+# the synthesized netlist and the placed database, whichever exist
+slvt:
+	@found=0; status=0; \
+	for design in $(CHECKS_SYNTH) $(CHECKS_PLACED); do \
+	  if [ -f $$design ]; then found=1; scripts/slvt_share.py $$design || status=1; fi; \
+	done; \
+	[ $$found -eq 1 ] || { echo "slvt: neither $(CHECKS_SYNTH) nor $(CHECKS_PLACED) exists"; exit 1; }; \
+	exit $$status
+
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_DB) $(SCAN_CHAINS)
+
+skew:
+	scripts/skew_report.tcl slow $(SKEW_DB) $(SKEW_SPEF)
+	scripts/skew_report.tcl fast $(SKEW_DB) $(SKEW_SPEF)
+
+# Scan shift and skew need the stitched chains and a clock tree. Until those
+# exist they are reported as not run, and their own targets fail.
+checks: xcheck slvt $(if $(wildcard $(SCAN_CHAINS)),scan-shift) $(if $(wildcard $(SKEW_DB)),skew)
+	@$(if $(wildcard $(SCAN_CHAINS)),,echo "checks: scan-shift not run, $(SCAN_CHAINS) does not exist";) true
+	@$(if $(wildcard $(SKEW_DB)),,echo "checks: skew not run, $(SKEW_DB) does not exist";) true
