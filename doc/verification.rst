@@ -62,14 +62,20 @@ with random values, which the design must ignore.
 Each port is driven by warps that fetch straight-line code or jump to random
 addresses, and replay a miss as a core does. Directed steps push fetches for
 exact cycles. The workload run uses a fetch stream with no replay instead.
+Every warp ID is drawn at random for each fetch.
+
+Tests name their lines by small tag numbers. The bench maps each number to a
+27-bit tag through a multiplication by an odd constant, a shift and an XOR
+with a value drawn from the run's seed. The map is one to one, and every
+tag bit of the request path is driven both high and low across the runs.
 
 The L2 model takes requests with ``l2_req_ready`` asserted at random with a set
 probability, answers each with four beats after a random latency, in random
 order and interleaved with other lines, and gives configuration packets
 priority on the refill channel. It is not reset with the cache, so beats of a
 request taken before a reset still arrive after it. Directed steps can hold the
-beats of a line, repeat a beat, send a stray beat and place a packet in an
-exact cycle.
+beats of a line or of all lines, repeat a beat, send a stray beat and place a
+packet in an exact cycle.
 
 Checks
 ------
@@ -96,6 +102,9 @@ Repeated request                                bound   no line is requested twi
 Arbitration fairness                            bound   at most three grants to other ports on a slice
                                                         while a head waits, from the response cycles
 Uncontended latency                             exact   six cycles from the fetch pins to the response pins
+Tie order after reset                           exact   ports 0 to 3 on every slice, whichever port won
+                                                        the slice before the reset
+Miss on a way being filled                      exact   answered with a miss and never requested
 First fetch after reset                         exact   accepted in r + 2 and answered in r + 8
 Replays per fetch                               bound   24 in the disable run, 8 in the replay run
 Requests left at the end                        exact   every accepted fetch answered, model idle
@@ -121,8 +130,9 @@ Runs
 
 All runs are listed in the bench block of the design file, and ``signoff run
 signoff/cluster_icache.toml --only design,bench`` builds the bench with
-Verilator and runs them. Run times are for the RTL with Verilator on one
-thread, without the build.
+Verilator and runs them. A run can name several tests, separated by commas,
+which run in turn. Run times are for the RTL with Verilator on one thread,
+without the build.
 
 ==================  ======  =====  =========================================================
 Run                 Cycles  Time   Content
@@ -134,24 +144,30 @@ test=workload       2,840   0.2 s  Four ports fetch straight-line code on four d
 test=contention     2,510   0.2 s  Ties of four and three ports on one slice after reset
                                    and after another winner, age order against round
                                    robin, then random traffic on one and two slices.
-test=backtoback     1,900   0.1 s  One port granted in consecutive cycles across slices
+test=backtoback     1,890   0.2 s  One port granted in consecutive cycles across slices
                                    and on one slice, a queue filled behind three other
                                    ports until ``fetch0_ready`` falls, bursty traffic.
-test=fills seed=1   3,560   0.2 s  Random misses with latency 1 to 40, interleaved beats,
-test=fills seed=2   3,560   0.2 s  ready at 30 to 100 %, two memory changes.
-test=config         2,170   0.1 s  Parity inject with checking on and off, a packet with
+test=fills seed=1   3,540   0.3 s  Random misses with latency 1 to 40, interleaved beats,
+test=fills seed=2   3,530   0.3 s  ready at 30 to 100 %, two memory changes.
+test=config         2,260   0.1 s  Parity inject with checking on and off, a packet with
                                    enable value zero, an enable write without a change,
                                    a disabled slice and its re-enable, then 24 random
                                    packets and memory changes in traffic.
-test=reset          1,160   0.1 s  Six resets of one to five cycles in traffic, with a
+test=reset          1,470   0.1 s  Six resets of one to five cycles in traffic, with a
                                    packet just before two of them. Each port holds a
                                    fetch from a + 2, which must be taken in r + 2.
-test=review         2,260   0.1 s  Protocol cases C1 and C3, design review R1, R2 and R4
+                                   Then a tie on every slice after a reset, a one-cycle
+                                   reset with a request waiting in a slice queue behind
+                                   the output register, and six resets of one and two
+                                   cycles under a workload stream of two lines per
+                                   port, which keeps a hit in every stage of every
+                                   slice.
+test=review         2,250   0.1 s  Protocol cases C1 and C3, design review R1, R2 and R4
                                    (below).
-test=disable        2,950   0.1 s  Design review R3 (below).
-test=replay         1,030   0.1 s  Design review R6 (below).
-test=random seed=3  2,100   0.1 s  Warps, packets, memory changes, resets and L2 settings
-test=random seed=4  2,090   0.1 s  changed at random.
+test=disable        2,910   0.2 s  Design review R3 (below).
+test=replay,ways    4,460   0.3 s  Design review R6, then the set and way tests (below).
+test=random seed=3  1,780   0.1 s  Warps, packets, memory changes, resets and L2 settings
+test=random seed=4  1,870   0.1 s  changed at random.
 ==================  ======  =====  =========================================================
 
 The workload run prints ``FIGURE fetches_per_kcycle``, the responses per
@@ -160,6 +176,34 @@ uncontended request prints ``FIGURE latency_cycles``, the largest pin-to-pin
 latency of such a request (6 on the RTL). A request is uncontended when it is
 a head in the cycle after its transfer and no other head targets its slice in
 that cycle.
+
+Set and way tests
+-----------------
+
+The set and way tests (test ``ways``) reach every set of every slice, because
+a fault in the tag array or its write enables can be confined to one set and
+one way. They read the model to learn which line each way holds and where
+each victim pointer stands. The L2 model holds back every refill beat while
+the ways are probed, because a beat written in a lookup cycle answers the
+lookup with a miss whatever the ways hold.
+
+1. Four lines are filled into every set, and every way is fetched once. A
+   fifth line is filled into every set, and every way is fetched again. Each
+   allocation must leave the other three ways of its set intact.
+2. An invalidate-all packet is sent. Every set then refetches the line of the
+   way that its pointer names, which refills that way under its old tag. When
+   all refills have hit, each set's three other ways are fetched from one port
+   in a row, starting at the pointer's way. They must miss, because a
+   completing fill sets the valid bit of its own way only. The first fetch
+   reopens the pointer's way, and its open fill keeps the port's two later
+   fetches in that slice from allocating, so each fetch sees its way as the
+   refill left it. The step is repeated, so that the refill lands in a
+   different way of each set and every way is probed with a stale tag.
+3. Each port in turn holds a fill in one set of every slice, with its beats
+   held back by the L2 model. The three other ports fill the rest of the set,
+   which brings the pointer round to the held way. A miss on a new line of the
+   set must then be refused, with no L2 request. The held fill is released and
+   must hit with its own data.
 
 Design review and protocol cases
 --------------------------------
@@ -207,11 +251,184 @@ Not checked
 - The cycle in which ``l2_req_valid`` first shows a request, and the round
   robin order between slices, are not predicted. Only the order within a slice,
   the earliest cycle and a 40-cycle progress bound are checked.
-- Scan shift is not simulated. ``scan_out`` is checked to be zero, which holds
-  only until the chains are stitched.
+- Scan shift is not simulated by the bench. ``scan_out`` is checked to be
+  zero, which holds only until the chains are stitched. The shift through the
+  stitched chains is a project check (below).
 - The parity bit itself is not visible. Only its effect on a lookup is checked.
 - ``LINES_PER_SLICE`` = 32 is not simulated.
 - Two valid ways holding one line are not detected as such. A hit takes the
   first matching way of the model, so two such ways with different data would
   show as a data error.
-- X propagation is not checked, since Verilator simulates two states.
+- X propagation is not checked by the bench, since Verilator simulates two
+  states. The four-state reset check (below) covers the control outputs after
+  reset.
+- Whether the refill register takes a beat in the last reset cycle is not
+  visible at the ports. Such a beat is matched in cycle r + 2, when every miss
+  register has been closed by the reset and no lookup has yet allocated, so it
+  matches nothing either way.
+
+Faults found
+------------
+
+The reset run found one fault in the RTL. After a one-cycle reset (r = a + 1),
+``l2_req_valid`` rose in cycle a + 3 with a line that was allocated before the
+reset, where the interface specification requires it low until a new miss is
+queued. The fill unit's output register left reset one cycle before the slice
+request queues, and loaded the head of a queue that was being reset on the
+same edge. The output register now loads only outside both resets. The run
+record of the function checks gives the runs before and after.
+
+Project checks
+--------------
+
+Four scripts cover what the bench and the sign-off run leave open. Each
+prints one ``FIGURE`` line and exits with a non-zero status on a miss, and
+each fails when its tool, an input file or an expected line of output is
+missing. They are run from the repository root through ``scripts/checks.mk``
+and write only below ``build/checks``.
+
+==================  ===============================  ==============================  ==================
+Target              Script                           Figure                          Limit
+==================  ===============================  ==============================  ==================
+``xcheck``          ``scripts/xcheck.sh``            ``xcheck_unknown_outputs``      0
+``slvt``            ``scripts/slvt_share.py``        ``slvt_share_pct``              32
+``scan-shift``      ``scripts/scan_shift.sh``        ``scan_chains_passing``         8 of 8
+``skew``            ``scripts/skew_report.tcl``      ``clock_skew_ps_<corner>``      40
+                                                     ``clock_latency_ps_<corner>``   none
+                                                     ``port_register_spread_ps_``    30
+                                                     ``<corner>``
+==================  ===============================  ==============================  ==================
+
+The target ``checks`` runs ``xcheck`` and ``slvt``, and ``scan-shift`` and
+``skew`` when the chain file and the clock tree database exist. It names a
+check that it did not run, and the target of that check fails on its own.
+
+Unknown outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Icarus Verilog cannot elaborate the RTL, so it is first converted by Yosys
+(``read_slang``, then ``proc``) into one flat Verilog module with the clock
+gates and the data macros kept as instances. The converted design is
+simulated four-state in Icarus with the kit's own ``ICGx1_ASAP7_75t_R`` model
+(a latch primitive) and its ``fakeram_256x128`` model. The specify block of
+the macro model is removed in a copy below ``build/checks``, because Icarus
+cannot parse it. Every register starts unknown.
+
+The testbench ``tests/cases/xcheck_tb.sv`` holds ``rst_n`` low for five
+cycles with every other input at a known value, then runs 40 idle cycles,
+one miss on each port, and twelve fetches that hit after the refill. Its L2
+model takes every request and returns the four beats in order six cycles
+later. Outputs are sampled in the middle of every cycle from the cycle in
+which the interface specification (section Reset) defines them:
+
+==========================================  ============
+Output                                      Known from
+==========================================  ============
+``fetchN_ready``, ``l2_req_valid``          a + 2
+``respN_valid``, ``respN_hit``              a + 3
+``scan_out``                                a + 3
+==========================================  ============
+
+The Reset section does not name ``scan_out``. It is judged from a + 3, when
+all other state has been reset. The run fails unless every fetch is answered
+and both hits and misses occur. ``respN_warp``, ``respN_data`` and
+``l2_req_line`` are not judged, and the gate-level netlist is not simulated
+by this check.
+
+SLVT share
+~~~~~~~~~~
+
+``scripts/slvt_share.py`` takes a Verilog netlist or a database. It counts
+the instances whose cell name ends in ``_SL`` among all standard cells. Tap
+cells, filler and decap cells and macros are left out, and a cell of any
+other name fails the check. A database is read through OpenROAD's Python
+interpreter, and a netlist is matched against the LEF classes of the
+platform.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.sh`` takes a database or a netlist and the chain file
+that the flow writes (``build/flow/scan_chains.txt``). The chain file must
+hold chains 0 to 7, each with as many flops as its length, no flop twice,
+and exactly as many flops as the netlist has ``SDFH`` instances. Cell models
+are generated by Yosys from the typical Liberty files of the three
+flavours. Liberty gives the clock gates no function, so they are modelled as
+a latch that is open while the clock is low. The data macros use the kit
+model as above.
+
+``tests/cases/scan_shift_tb.sv`` holds ``scan_enable`` at 1 and leaves the
+functional inputs unconnected, so that they are unknown throughout the shift.
+Each chain is loaded with its own 128-bit pseudo-random pattern, and
+``scan_out[i]`` must return every bit exactly after the chain's length, inverted
+when the chain has an odd number of inversions. The order of the flops
+within a chain is not checked against the file.
+
+Clock skew
+~~~~~~~~~~
+
+``scripts/skew_report.tcl`` loads one corner per OpenROAD session (slow with
+the SS libraries, fast with the FF libraries, each with the macro library),
+reads ``constraints/flow.sdc`` with ``::clock_tree_built`` set, propagates the
+clock and estimates parasitics from the placement, or reads a SPEF given as
+the third argument. The latency of a sink is the mean of its early and late
+arrival of the rising clock, so that the OCV derates of the constraints cancel.
+
+===============================  ============================================================
+Figure                           Definition
+===============================  ============================================================
+``clock_skew_ps``                largest minus smallest latency over every register clock pin
+                                 and every macro clock pin
+``clock_latency_ps``             largest latency (insertion delay)
+``port_register_spread_ps``      largest distance of a port register's latency from the mean
+                                 latency of the flip-flops
+===============================  ============================================================
+
+A port register is a register in the first stage from a functional input or
+in the last stage to a functional output. ``clk``, ``scan_enable``,
+``scan_in`` and ``scan_out`` are left out, since ``scan_enable`` reaches every
+scan flop. A sink that receives no rising clock is counted as a miss.
+
+Results on the current design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================  =================================================  ==========
+Figure                          Input                                              Value
+==============================  =================================================  ==========
+``xcheck_unknown_outputs``      RTL                                                0
+``slvt_share_pct``              synthesized netlist                                15.3
+``slvt_share_pct``              placed database                                    9.2
+``scan_chains_passing``         stitched database, 8 chains of 1,677 flops         8
+``clock_skew_ps_<corner>``      no flow clock tree yet                             not run
+==============================  =================================================  ==========
+
+The skew script was tried on a copy of an earlier placed database given a tree
+by a plain ``clock_tree_synthesis`` below ``build/checks``. It reported 209.5
+ps of skew at the slow corner and 150.3 ps at the fast one, and 293 sinks of
+the fill unit (``fill_beat``, ``fill_data``) with no rising clock. That
+database predates the timed refill register, so these numbers test the script
+and do not describe the design.
+
+Failure demonstrations
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each check was run once on a broken copy below ``build/checks``. None of these
+copies is part of the repository.
+
+===============  ====================================================  ==============================
+Check            Broken input                                          Result
+===============  ====================================================  ==============================
+``xcheck``       copy of ``ingress_queue.sv`` whose ``fetch_ready``    4 unknown samples
+                 ignores ``reset_early``, through a copy of the        (``fetchN_ready`` in a + 2),
+                 design file                                           status 1
+``slvt``         copy of the synthesized netlist with every ``_R``     61.2%, status 1
+                 cell renamed to ``_SL``
+``scan-shift``   own netlist of 40 scan flops in 8 chains, with        7 of 8, chain 3 returns no
+                 the inverter in chain 3 replaced by a buffer          bit, status 1
+``skew``         the test tree above                                   skew and unclocked sinks
+                                                                       missed, status 1
+===============  ====================================================  ==============================
+
+The scan check was developed on that own netlist, which mixes the three
+flavours and has an inverter and a buffer in its chains. Its intact version
+passes with 8 of 8 chains.

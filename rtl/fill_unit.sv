@@ -179,8 +179,10 @@ module fill_unit (
       chosen_line |= queue_head[slice] & {33{chosen[slice]}};
   end
 
-  // l2_req_ready is not registered first, so it only enables loads and pops
-  assign output_load = !reset_early & (!l2_req_valid | l2_req_ready);
+  // l2_req_ready is not registered first, so it only enables loads and pops.
+  // The output leaves reset one cycle before the queues, so it must not load
+  // a head that the queues' own reset is clearing on the same edge.
+  assign output_load = !reset_early & !reset & (!l2_req_valid | l2_req_ready);
   assign pop = chosen & {4{output_load}};
   assign slice_l2_req_taken = pop;
 

@@ -95,6 +95,7 @@ module cluster_icache_tb;
 
   cache_model model;
   string test_name = "workload";
+  string test_names[$];
   int unsigned seed = 1;
   longint cycle = 0;
   longint cycle_limit = 30000;
@@ -142,8 +143,19 @@ module cluster_icache_tb;
     return random_below(100) < percent;
   endfunction
 
+  // tag numbers are spread over all 27 bits to drive every tag bit of the request path both
+  // ways, and the map is one to one
+  logic [26:0] tag_salt = '0;
+
+  function automatic logic [26:0] spread_tag(int tag);
+    logic [26:0] value;
+    value = 27'(tag) * 27'h2f0_b5a3;
+    value ^= value >> 11;
+    return value ^ tag_salt;
+  endfunction
+
   function automatic line_t make_line(int tag, int set, int home);
-    return {27'(tag), 4'(set), 2'(home)};
+    return {spread_tag(tag), 4'(set), 2'(home)};
   endfunction
 
   // fetch side
@@ -239,12 +251,13 @@ module cluster_icache_tb;
 
   // workload stream
   bit stream_on = 1'b0;
+  int stream_lines = 32;
   longint stream_step = 0;
 
   function automatic line_t workload_line(int port, longint step);
     line_t base;
     base = make_line(32'h100 + port, port < 2 ? 0 : 8, port);
-    return base + line_t'((step / 4) % 32);
+    return base + line_t'((step / 4) % stream_lines);
   endfunction
 
   // L2 model
@@ -290,6 +303,7 @@ module cluster_icache_tb;
   int pause_home = 0;
   line_t paused_line = '0;
   bit paused_line_valid = 1'b0;
+  bit beats_held = 1'b0;
 
   function automatic void send_packet(logic [255:0] data);
     packet_list.push_back('{data: data, at: cycle + 1});
@@ -403,6 +417,8 @@ module cluster_icache_tb;
 
     chosen = -1;
     candidates = 0;
+    if (beats_held)
+      return;
     foreach (beat_list[index]) begin
       if (beat_list[index].due <= cycle && !beat_paused(beat_list[index].line)) begin
         if (l2_in_order) begin
@@ -588,7 +604,7 @@ module cluster_icache_tb;
         line_t line;
         line = workload_line(port, stream_step);
         send_queue[port].push_back('{address: line_address(line, 2'(stream_step % 4)),
-                                     warp: 8'(port * 32 + int'(stream_step % 8)),
+                                     warp: random64()[7:0],
                                      not_before: cycle + 1, agent_warp: -1, ticket: next_ticket});
         next_ticket++;
       end
@@ -597,7 +613,7 @@ module cluster_icache_tb;
           int index;
           index = (warp_pointer[port] + step) % warp_count[port];
           if (warps[port][index].active && !warps[port][index].busy) begin
-            send_queue[port].push_back('{address: warps[port][index].pc, warp: 8'(port * 32 + index),
+            send_queue[port].push_back('{address: warps[port][index].pc, warp: random64()[7:0],
                                          not_before: cycle + 1, agent_warp: index, ticket: next_ticket});
             next_ticket++;
             warps[port][index].busy = 1'b1;
@@ -730,7 +746,7 @@ module cluster_icache_tb;
     int ticket;
     ticket = next_ticket;
     next_ticket++;
-    send_queue[port].push_back('{address: address, warp: 8'(warp < 0 ? 8'hc0 + port : warp),
+    send_queue[port].push_back('{address: address, warp: warp < 0 ? random64()[7:0] : 8'(warp),
                                  not_before: not_before, agent_warp: -1, ticket: ticket});
     return ticket;
   endfunction
@@ -1216,6 +1232,54 @@ module cluster_icache_tb;
     end
     stop_agents();
     wait_idle();
+
+    // the arbiters' last winners return to port 3 while no head requests them
+    for (int slice = 0; slice < SLICES; slice++)
+      wait_answer(fetch(slice % 3, line_address(make_line(32'h780 + slice, 0, slice), 2'd0)), hit);
+    wait_idle();
+    apply_reset(2);
+    run(3);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      longint start;
+      start = cycle + 2;
+      for (int port = 0; port < PORTS; port++)
+        tickets[port] = fetch(port, line_address(make_line(32'h790 + port, 1, slice), 2'd0), -1, start);
+      run(16);
+      expect_order(tickets, '{0, 1, 2, 3}, $sformatf("tie on slice %0d after reset", slice));
+    end
+    wait_idle();
+
+    // a one-cycle reset while the hub holds off and a second request waits in a slice queue
+    l2_setup(0, 2, 8, 2, 1'b0);
+    void'(fetch(0, line_address(make_line(32'h7a0, 2, 0), 2'd0)));
+    void'(fetch(1, line_address(make_line(32'h7a1, 6, 0), 2'd0)));
+    run(12);
+    if (model.l2_pending[0].size() != 2)
+      report($sformatf("%0d requests waiting in slice 0 before the reset, expected 2", model.l2_pending[0].size()));
+    apply_reset(1);
+    l2_ready_percent = 100;
+    run(8);
+    wait_idle();
+
+    // short resets while every stage of every slice holds a hit
+    l2_setup(100, 2, 8, 2, 1'b0);
+    stream_lines = 2;
+    stream_on = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      int waited;
+      waited = 0;
+      while (all_hit_run < 8 && waited < 400) begin
+        tick();
+        waited++;
+      end
+      if (all_hit_run < 8)
+        report("stream did not reach four hits a cycle before a reset");
+      run(random_below(4));
+      apply_reset(round % 3 == 2 ? 2 : 1);
+    end
+    stream_on = 1'b0;
+    stream_lines = 32;
+    wait_idle();
   endtask
 
   // design review findings
@@ -1450,6 +1514,171 @@ module cluster_icache_tb;
     $display("replays per fetch: at most %0d", replay_worst);
   endtask
 
+  // fetch each line from its port until it hits
+
+  task automatic touch_lines(line_t lines[$], int ports[$], input int limit = 4000);
+    int tickets[$];
+    int left;
+    int waited;
+    foreach (lines[index])
+      tickets.push_back(-1);
+    left = lines.size();
+    waited = 0;
+    while (left > 0 && waited < limit) begin
+      foreach (lines[index]) begin
+        if (tickets[index] == -2)
+          continue;
+        if (tickets[index] >= 0 && ticket_hit.exists(tickets[index]) && ticket_hit[tickets[index]]) begin
+          tickets[index] = -2;
+          left--;
+        end else if (tickets[index] == -1 || ticket_hit.exists(tickets[index]) ||
+                     ticket_lost.exists(tickets[index]))
+          tickets[index] = fetch(ports[index], line_address(lines[index], 2'(random_below(4))));
+      end
+      tick();
+      waited++;
+    end
+    if (left > 0)
+      report($sformatf("%0d of %0d lines never hit within %0d cycles", left, lines.size(), limit));
+  endtask
+
+  function automatic line_t resident_line(int slice, int set, int way);
+    return {model.tags[slice][set][way].tag, 4'(set), model.tags[slice][set][way].home};
+  endfunction
+
+  // refill beats are held while probes run, because a beat written in a lookup cycle turns
+  // the lookup into a miss and would hide the state of the ways
+  task automatic wait_probes(input int limit = 1000);
+    int waited;
+    bit busy;
+    waited = 0;
+    busy = 1'b1;
+    while (busy && waited < limit) begin
+      tick();
+      waited++;
+      busy = 1'b0;
+      for (int port = 0; port < PORTS; port++)
+        if (send_queue[port].size() != 0 || accepted[port].size() != 0)
+          busy = 1'b1;
+    end
+    if (busy)
+      report($sformatf("probes not answered within %0d cycles", limit));
+    beats_held = 1'b0;
+    wait_idle();
+  endtask
+
+  // one fetch of every way of every set
+  task automatic probe_all_ways();
+    beats_held = 1'b1;
+    for (int way = 0; way < WAYS; way++)
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int set = 0; set < SETS; set++)
+          void'(fetch((set + way) % PORTS, line_address(resident_line(slice, set, way), 2'(way))));
+    wait_probes();
+  endtask
+
+  // invalidate-all, one refill per set into its pointer's way, then the other three ways
+  task automatic refill_after_invalidate();
+    line_t lines[$];
+    int ports[$];
+
+    send_packet(packet_data(4'b0000, 0, 0, 0, 1, 0));
+    wait_packets_sent();
+    run(3);
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int set = 0; set < SETS; set++) begin
+        lines.push_back(resident_line(slice, set, model.victim[slice][set]));
+        ports.push_back(set % PORTS);
+      end
+    touch_lines(lines, ports);
+    wait_idle();
+
+    // the first probe takes the pointer's way, and its open fill keeps the port's later
+    // probes in that slice from allocating, so every probe sees the ways as the refill left them
+    beats_held = 1'b1;
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int set = 0; set < SETS; set++)
+        for (int step = 0; step < 3; step++)
+          void'(fetch(set % PORTS, line_address(resident_line(slice, set, 2'(model.victim[slice][set] + step)),
+                                                2'(step))));
+    wait_probes();
+  endtask
+
+  task automatic test_ways();
+    line_t lines[$];
+    int ports[$];
+    line_t held[SLICES];
+    line_t refused[SLICES];
+    int held_set;
+
+    // four lines in every set of every slice, then a fifth
+    l2_setup(100, 1, 4, 2, 1'b0);
+    for (int way = 0; way < WAYS; way++)
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int set = 0; set < SETS; set++) begin
+          lines.push_back(make_line(32'h1000 + way, set, slice));
+          ports.push_back(way);
+        end
+    touch_lines(lines, ports);
+    wait_idle();
+    probe_all_ways();
+    lines.delete();
+    ports.delete();
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int set = 0; set < SETS; set++) begin
+        lines.push_back(make_line(32'h1004, set, slice));
+        ports.push_back((set + slice) % PORTS);
+      end
+    touch_lines(lines, ports);
+    wait_idle();
+    probe_all_ways();
+
+    // stale tags left by invalidate-all, around refills into each way of a set
+    refill_after_invalidate();
+    refill_after_invalidate();
+
+    // a miss whose victim way is still being filled, with each port holding the fill
+    for (int holder = 0; holder < PORTS; holder++) begin
+      held_set = 3 + holder * 4;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        held[slice] = make_line(32'h1100 + holder, held_set, slice);
+        refused[slice] = make_line(32'h1110 + holder, held_set, slice);
+        pause_after[held[slice]] = 0;
+        void'(fetch(holder, line_address(held[slice], 2'd0)));
+      end
+      for (int slice = 0; slice < SLICES; slice++)
+        wait_takes(held[slice], 1, "held fill");
+      lines.delete();
+      ports.delete();
+      for (int other = 1; other < PORTS; other++)
+        for (int slice = 0; slice < SLICES; slice++) begin
+          lines.push_back(make_line(32'h1120 + holder * 4 + other, held_set, slice));
+          ports.push_back((holder + other) % PORTS);
+        end
+      touch_lines(lines, ports);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (model.miss[slice][holder].way != model.victim[slice][held_set])
+          report($sformatf("slice %0d set %0d: the pointer does not name the held way", slice, held_set));
+        expect_fetch((holder + 1) % PORTS, line_address(refused[slice], 2'd1), 1'b0, "victim way being filled");
+      end
+      run(10);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (takes_of.exists(refused[slice]))
+          report($sformatf("line %h requested while its victim way was being filled", refused[slice]));
+        pause_after.delete(held[slice]);
+      end
+      lines.delete();
+      ports.delete();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        lines.push_back(held[slice]);
+        ports.push_back(holder);
+      end
+      touch_lines(lines, ports);
+      wait_idle();
+    end
+  endtask
+
+  // everything at once
   // everything at once
 
   task automatic test_random();
@@ -1490,6 +1719,7 @@ module cluster_icache_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = mix64(64'(seed) ^ 64'h5bd1_e995_0000_0000);
+    tag_salt = random64()[26:0];
     model = new();
     for (int port = 0; port < PORTS; port++) begin
       warp_count[port] = 0;
@@ -1506,19 +1736,34 @@ module cluster_icache_tb;
     reset_drive = 1'b0;
     run(3);
 
-    case (test_name)
-      "workload":    test_workload();
-      "contention":  test_contention();
-      "backtoback":  test_backtoback();
-      "fills":       test_fills();
-      "config":      test_config();
-      "reset":       test_reset();
-      "review":      test_review();
-      "disable":     test_disable();
-      "replay":      test_replay();
-      "random":      test_random();
-      default:       report($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may name several tests, separated by commas
+    test_names.delete();
+    begin
+      int first;
+      first = 0;
+      for (int index = 0; index <= test_name.len(); index++)
+        if (index == test_name.len() || test_name[index] == ",") begin
+          test_names.push_back(test_name.substr(first, index - 1));
+          first = index + 1;
+        end
+    end
+    foreach (test_names[index]) begin
+      case (test_names[index])
+        "workload":    test_workload();
+        "contention":  test_contention();
+        "backtoback":  test_backtoback();
+        "fills":       test_fills();
+        "config":      test_config();
+        "reset":       test_reset();
+        "review":      test_review();
+        "disable":     test_disable();
+        "replay":      test_replay();
+        "ways":        test_ways();
+        "random":      test_random();
+        default:       report($sformatf("unknown test %s", test_names[index]));
+      endcase
+      wait_idle();
+    end
 
     // nothing accepted may be left without an answer
     for (int port = 0; port < PORTS; port++)
