@@ -22,7 +22,7 @@ Run    RTL commit     Result                                              Record
 F1     2f0688b        bench passes on RTL, mutant baseline fails          r03_mutant_baseline.rst
 F2     bdca97c        design, bench and mutants pass, five survivors      r03_mutant_baseline.rst
 F3     4085f5c        new set, way and reset tests: reset run fails       r04_reset_fault.rst
-F4     see r04        all pass, coverage 100%, mutants 29/30 and 20/20    r04_reset_fault.rst
+F4     c97ea3d        all pass, coverage 100%, mutants 29/30 and 20/20    r04_reset_fault.rst
 =====  =============  ==================================================  ==========================
 
 The first synthesis and the choice of ``LINES_PER_SLICE`` are recorded in

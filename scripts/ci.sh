@@ -33,7 +33,7 @@ verdict() {
 mkdir -p build/ci
 
 step lock signoff lock
-step function verdict build/ci/function.log signoff run "$config" --only lock,design,bench,mutants
+step function verdict build/ci/function.log signoff run "$config" --only lock,design,bench,coverage,mutants
 step flow make flow-ci
 step early verdict build/ci/early.log signoff run "$config" --early build/flow/global.odb
 
