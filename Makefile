@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/cluster_icache.toml
 BUILD := build
 
-.PHONY: all bench mutants coverage early check-floorplan ci signoff clean
+.PHONY: all bench mutants early ci picture clean
 
 all: place
 
@@ -21,6 +21,9 @@ early: place
 
 ci:
 	scripts/ci.sh
+
+picture: $(BUILD)/flow/placed.odb
+	scripts/layout_picture.sh $< runs/layout.png
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model
