@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is a run that decided something. Slack is in picoseconds, for the
-``func`` mode at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of
-setup uncertainty, and clocks ideal until the clock tree exists. Area is the
-standard-cell area from synthesis, macros excluded. A dash means that the
+flow's SDC at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of
+setup uncertainty, clocks ideal until the clock tree exists, and hold at the
+fast corner. Area is the standard-cell area, macros excluded, from synthesis
+for runs 1 and 2 and after the tree for run 3. A dash means that the
 stage was not reached or the figure was not taken.
 
 =====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
@@ -12,6 +13,7 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 =====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
 1      2f0688b        placement (failed)   --      --       --      0         --     6,518     r01_untimed_refill.rst
 2      bdca97c        placement            +4.7    0        --      0         --     6,537     r02_trial_placement.rst
+3      bdca97c        clock tree (trial)   -15.3   -29.7    -2.2    --        --     9,060     r05_trial_clock_tree.rst
 =====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
 
 Runs of the function checks:
