@@ -127,6 +127,115 @@ stitched, each scan input is tied to the flop's own output. The clock gates are
 the RTL's own ``ICGx1`` instances, and the flow stops if the test enable of any
 of them is not ``scan_enable``.
 
+Scan chains
+-----------
+
+The scan stage stitches eight chains on the placed database. The scan flops
+are ordered in a snake through bands of eight rows (2.16 um) from the south
+edge, west to east in even bands and east to west in odd ones, and the snake is
+cut into eight pieces that differ by at most one flop. Chain i runs from
+``scan_in[i]`` through the scan input (``SI``) of each of its flops in turn, each
+flop's ``QN`` driving the next one's ``SI``, to ``scan_out[i]``. The data macros
+are not scanned.
+
+The scan inputs get a ``BUFx2`` port buffer each, since they had no load when
+the ports were buffered. The RTL ties ``scan_out`` low, so the input of each
+output port buffer is moved from the tie net to the last flop of its chain, and
+the unused tie cell is removed. The stage then repairs slew and capacitance,
+legalises the new cells, and traces every chain through the netlist.
+
+``SDFH`` has only an inverted output, so each flop inverts the chain. The trace
+counts the inversions, including any inverter that repair puts on a link, and
+the routing stage traces the final netlist again and rewrites the file.
+
+Chain file
+~~~~~~~~~~
+
+``build/flow/scan_chains.txt`` describes the chains for the shift simulation.
+Lines that start with ``#`` are comments. Each chain begins with a header line,
+followed by one line for each flop in shift order, starting at ``scan_in``.
+
+==========  ======================================  ==============================================
+Line        Fields, separated by spaces             Meaning
+==========  ======================================  ==============================================
+Header      ``chain`` INDEX LENGTH INVERSIONS       chain i of 0 to 7, its number of flops, and the
+                                                    inversions from ``scan_in[i]`` to ``scan_out[i]``
+Flop        INSTANCE INVERSIONS                     instance name as in the netlist, without escape
+                                                    characters, and the inversions from ``scan_in[i]``
+                                                    to this flop's ``SI``
+==========  ======================================  ==============================================
+
+With buffers only on the links, flop k (counted from 0) has k inversions ahead
+of its ``SI`` and the chain has LENGTH inversions in all. A bit that enters
+``scan_in[i]`` therefore leaves ``scan_out[i]`` LENGTH clock edges later,
+inverted when LENGTH is odd.
+
+Clock tree
+----------
+
+The macros' clock pins are taken off ``clk`` before the tree is built, because
+the tree builder would otherwise give them a tree of their own. The tree is
+built by OpenROAD's tree builder from the ``clk`` pin at the south centre, with
+``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT), sink clustering, and level balancing
+across the clock gates. The tree builder treats the 383 clock gates as the
+sinks of the top tree and builds a subtree below each gate. The tree is
+estimated with M5's wire resistance (19 ohm/um) instead of the platform's clock
+default of 51 ohm/um, since the tree is routed on M4 to M7.
+
+Each macro's clock pin is then connected to a net of the ungated part of the
+tree, chosen among those whose driver lies within 40 um of the pin as the one
+whose arrival is nearest 40 ps ahead of the registers' mean at the slow corner.
+The early clock takes part of the macros' 50 ps input hold off the data paths,
+where the address and write paths have ample setup slack. A net behind a clock
+gate is never used, since it would stop the macro's clock.
+
+Once the tree is built, ``clock_tree_built`` is set and the flow SDC is read
+again, so that the port budgets count from the registers' mean arrival. Setup
+and hold are then repaired with the slow (SS Liberty with the macros) and fast
+(FF Liberty with the macros) corners loaded together, setup first. Most hold
+misses after the tree are on scan links, and the resizer mends about one
+endpoint a second, so every scan input (``SI``) with a hold miss at the fast
+corner first gets a chain of ``BUFx2`` ahead of it, one buffer for each 10 ps
+of the miss. A second pass finds the few links that are still short. The
+resizer then mends the remaining hold misses, with no margin.
+
+The targets are a skew of 40 ps and port registers within 30 ps of the mean
+arrival, at both corners. The stage reports the latency of every register and
+of the port registers against the mean, and the clock arrival at each macro.
+Port registers are the first registers behind every input except ``clk`` and
+``scan_enable``, and the last registers ahead of every output.
+
+Routing and fill
+----------------
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the
+platform's 25% reduction of every layer's capacity. The router is run without
+leave to keep congestion, so the stage stops on any overflow. The stage then
+reports timing on the global routes at both corners, checks antennas before
+and after detailed routing, and routes in detail on four threads. It does not
+repair timing on the global routes.
+
+The rows are filled with the platform's plain filler cells. Decap cells carry
+M1 obstructions that can meet wires that are already routed, so they are not
+used. The taps stay in place. The stage writes ``final.odb``, ``final.def`` and
+``final.v``, and traces the scan chains again.
+
+GDS and hand-off views
+----------------------
+
+The GDS is streamed by the platform's KLayout merge, as the last stage of
+OpenROAD-flow-scripts does. The KLayout technology file finds the LEF files
+relative to the DEF's folder, so ``final.def`` is copied to the results folder
+and streamed from there. The kit has no layout for ``fakeram_256x128``, so the
+macros stay empty cells in ``final.gds``.
+
+The ``handoff`` target writes an abstract LEF, the extracted parasitics, a copy
+of the functional SDC and one Liberty timing model for each corner in
+``build/flow/handoff``. Each model is written in a session with only its own
+corner loaded, since with both loaded the fast model takes the slow corner's
+clock-to-output. The SDC copy has no ``set_driving_cell``, because
+``write_timing_model`` would count the driving cell into every arc.
+
 Flow
 ----
 
@@ -134,16 +243,23 @@ Synthesis runs in OpenROAD-flow-scripts. The later stages are the project's own
 scripts, each reading the previous database and writing its own in
 ``build/flow``.
 
-===========  =============================================  ==============================
-Target       Scripts                                        Database
-===========  =============================================  ==============================
-synth        ORFS with ``flow/config.mk``                   ``results/1_synth.odb``
-floorplan    ``floorplan.tcl``, ``pins.tcl``, ``taps.tcl``  ``floorplan.odb``
-pdn          ``pdn.tcl``                                    ``pdn.odb``
-global       ``global_place.tcl``                           ``global.odb``
-place        ``place.tcl``, then ``report.tcl``             ``placed.odb``
-flow-ci      ``report.tcl``, ``check_floorplan.tcl``        on ``global.odb``
-===========  =============================================  ==============================
+============  ==============================================  ==============================
+Target        Scripts                                         Database
+============  ==============================================  ==============================
+synth         ORFS with ``flow/config.mk``                    ``results/1_synth.odb``
+floorplan     ``floorplan.tcl``, ``pins.tcl``, ``taps.tcl``   ``floorplan.odb``
+pdn           ``pdn.tcl``                                     ``pdn.odb``
+global        ``global_place.tcl``                            ``global.odb``
+place         ``place.tcl``, then ``report.tcl``              ``placed.odb``
+scan          ``scan.tcl``, ``scan_trace.tcl``                ``scan.odb``, ``scan_chains.txt``
+cts           ``cts.tcl``, ``clock_report.tcl``               ``cts.odb``
+route         ``route.tcl``                                   ``final.odb``, ``final.def``,
+                                                              ``final.v``
+gds           ORFS's KLayout merge                            ``final.gds``
+handoff       ``handoff.tcl``, ``handoff_timing.tcl``         ``handoff/``
+signoff-run   the flow to ``gds``, then ``signoff run``       ``build/signoff/full``
+flow-ci       ``report.tcl``, ``check_floorplan.tcl``         on ``global.odb``
+============  ==============================================  ==============================
 
 Each stage keeps a stamp with the hashes of its inputs and of the previous
 stamp, so a stage runs again when the content of its inputs changes. The report
@@ -155,7 +271,8 @@ the flow's settings to the floorplan and scan targets of this section.
 Timing in the flow is checked at the slow corner in the functional mode, with
 ``scan_enable`` free, the scan flops and clock gates in place, 5% OCV (10% on
 the data macros) and the setup uncertainty. The target after placement is a
-worst slack of -47 ps or better.
+worst slack of -47 ps or better. From the clock tree on, the slow and the fast
+corner are loaded together, and the clock is propagated.
 
 Trial placement runs
 --------------------
@@ -193,3 +310,68 @@ it drives (1,317 endpoints, among them the write data of every macro) were not
 timed, and the flow report failed on them. The slack of the remaining paths
 after placement is therefore not a figure for the design, and the run is kept
 only for the floorplan figures above.
+
+Trial layout run 1
+------------------
+
+Trial layout run 1 took the placed database of trial placement run 2 (the RTL
+before the fill unit's reset change) through scan, clock tree, routing and
+GDS, with four threads for each stage.
+
+=======================================  ======================================
+Figure                                   Trial layout run 1
+=======================================  ======================================
+Scan chains                              8 x 1,677 flops, 1,677 inversions each
+Clock buffers from the tree builder      2,299 (92 of them delay buffers)
+Scan hold buffers                        6,403
+Latency, slow corner                     mean 420.8 ps, 339.8 to 529.4 ps
+Skew, slow / fast                        189.5 / 102.8 ps (target 40)
+Port registers from the mean, slow       -47.8 to +28.7 ps (target 30)
+Port registers from the mean, fast       -29.7 to +15.5 ps
+Macro clocks from the mean, slow         -39.4 to +11.6 ps
+Setup after the tree, slow               WNS -15.3 ps, TNS -29.7 ps
+Hold after the tree, fast                WNS -2.2 ps, TNS -73.0 ps
+Utilisation after the tree               73% (macros included)
+=======================================  ======================================
+
+The tree builder takes the 383 clock gates as the sinks of its top tree and
+builds a subtree below each gate, and then adds delay buffers ahead of the
+gates to balance the two levels. The balance was poor in this run. The latest
+registers (``u_slice3.g_miss[3].line_q``, 529 ps) and the earliest
+(the north tag entries of slice 3, 340 ps) lie behind different gates.
+Clustering the gates by 8 within 40 um, tried on the same database, gave
+194 ps. With that spread, thousands of scan links missed hold after the
+tree. The bulk step mended them with 6,403 buffers, and the resizer then
+mended the other 839 hold misses.
+
+The four setup misses after the tree are the test enables of four clock gates
+(``u_out_data_gate`` of slices 0 to 2, ``u_result_data_gate`` of slice 1),
+timed from ``scan_enable`` against the gates' early clock. The flow SDC leaves
+``scan_enable`` free, and in both sign-off modes it is held by case analysis,
+so those paths are not timed at sign-off.
+
+Global routing of trial layout run 1 needed 29 rounds of rip-up to clear its
+overflow and then finished with none, at 38.6% of the derated resources and
+792,724 um of wire. On the global routes the timing collapsed, though. The
+slow corner's worst setup slack went from -15 ps to -799 ps, the fast
+corner's worst hold slack from -2 ps to -641 ps, and the registers' clock
+arrivals spread over 789 ps. Single stages of the clock tree that took 25 to
+40 ps on the placement estimate took 220 to 350 ps, which at M4 to M6
+resistance means wires several hundred microns long. The worst clock stages
+feed the tag arrays of slice 3, so the detours are taken to be in the slice
+channels and the bands next to them, which carry the clock tree, the scan
+links and their hold buffers besides the slice logic. This is not yet
+confirmed from the routing guides.
+
+==================================  ============  ============
+Figure                              After tree    Global route
+==================================  ============  ============
+Setup WNS, slow                     -15.3 ps      -799.4 ps
+Setup TNS, slow                     -29.7 ps      -449,622 ps
+Hold WNS, fast                      -2.2 ps       -641.4 ps
+Hold TNS, fast                      -73.0 ps      -165,472 ps
+Skew, slow                          189.5 ps      788.7 ps
+Skew, fast                          102.8 ps      688.7 ps
+Port registers from the mean, slow  -47.8, +28.7  -121.0, +130.5
+Overflow                            --            0
+==================================  ============  ============

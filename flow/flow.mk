@@ -30,7 +30,7 @@ define flow_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan pdn global place timing check-floorplan flow-ci FORCE
+.PHONY: synth floorplan pdn global place timing check-floorplan flow-ci scan cts route gds handoff signoff-run FORCE
 
 $(FLOW_OUT)/synth.stamp: $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/flow/config.mk FORCE
 	$(flow_hash)
@@ -41,6 +41,16 @@ $(FLOW_OUT)/pdn.stamp: $(FLOW_OUT)/floorplan.stamp $(FLOW_ROOT)/flow/pdn.tcl FOR
 $(FLOW_OUT)/global.stamp: $(FLOW_OUT)/pdn.stamp $(addprefix $(FLOW_ROOT)/flow/,global_place.tcl constraints.tcl) $(FLOW_SDC) FORCE
 	$(flow_hash)
 $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/global.stamp $(FLOW_ROOT)/flow/place.tcl FORCE
+	$(flow_hash)
+$(FLOW_OUT)/scan.stamp: $(FLOW_OUT)/place.stamp $(addprefix $(FLOW_ROOT)/flow/,scan.tcl scan_trace.tcl) FORCE
+	$(flow_hash)
+$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/scan.stamp $(addprefix $(FLOW_ROOT)/flow/,cts.tcl corners.tcl clock_report.tcl) FORCE
+	$(flow_hash)
+$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/cts.stamp $(FLOW_ROOT)/flow/route.tcl FORCE
+	$(flow_hash)
+$(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/route.stamp FORCE
+	$(flow_hash)
+$(FLOW_OUT)/handoff.stamp: $(FLOW_OUT)/route.stamp $(addprefix $(FLOW_ROOT)/flow/,handoff.tcl handoff_timing.tcl) $(FLOW_ROOT)/constraints/func.sdc FORCE
 	$(flow_hash)
 
 # synthesis in ORFS
@@ -61,11 +71,42 @@ $(FLOW_OUT)/global.odb: $(FLOW_OUT)/global.stamp | $(FLOW_OUT)/pdn.odb
 $(FLOW_OUT)/placed.odb: $(FLOW_OUT)/place.stamp | $(FLOW_OUT)/global.odb
 	$(call flow_stage,place)
 
+$(FLOW_OUT)/scan.odb: $(FLOW_OUT)/scan.stamp | $(FLOW_OUT)/placed.odb
+	$(call flow_stage,scan)
+
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.stamp | $(FLOW_OUT)/scan.odb
+	$(call flow_stage,cts)
+
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/route.stamp | $(FLOW_OUT)/cts.odb
+	$(call flow_stage,route)
+
+# GDS by the platform's KLayout merge, which finds the LEFs from the DEF's
+# folder, so the DEF is streamed from the results folder as in ORFS. The kit
+# has no layout for fakeram_256x128, which stays an empty cell.
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.stamp | $(FLOW_OUT)/final.odb
+	cp $(FLOW_OUT)/final.def $(FLOW_OUT)/results/6_final.def
+	$(ORFS) do-gds
+	cp $(FLOW_OUT)/results/6_final.gds $@
+
+# abstract, parasitics and one timing model a corner, from an SDC without
+# driving cells, which write_timing_model would count into every arc
+$(FLOW_OUT)/handoff/cluster_icache_fast.lib: $(FLOW_OUT)/handoff.stamp | $(FLOW_OUT)/final.odb
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $(FLOW_ROOT)/constraints/func.sdc > $(@D)/cluster_icache.sdc
+	$(call flow_stage,handoff)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_slow HANDOFF_CORNER=slow
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_fast HANDOFF_CORNER=fast
+
 synth: $(FLOW_OUT)/results/1_synth.odb
 floorplan: $(FLOW_OUT)/floorplan.odb
 pdn: $(FLOW_OUT)/pdn.odb
 global: $(FLOW_OUT)/global.odb
 place: $(FLOW_OUT)/placed.odb timing
+scan: $(FLOW_OUT)/scan.odb
+cts: $(FLOW_OUT)/cts.odb
+route: $(FLOW_OUT)/final.odb
+gds: $(FLOW_OUT)/final.gds
+handoff: $(FLOW_OUT)/handoff/cluster_icache_fast.lib
 
 # checks and timing of the placed design, with a global route for congestion
 timing: $(FLOW_OUT)/placed.odb
@@ -78,3 +119,8 @@ check-floorplan: $(FLOW_OUT)/placed.odb
 flow-ci: $(FLOW_OUT)/global.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report.tcl RUN_LOG_NAME_STEM=report_global REPORT_ODB=$<
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$<
+
+# the flow to GDS, then every sign-off check
+SIGNOFF_CORES ?= 8
+signoff-run: $(FLOW_OUT)/final.gds
+	cd $(FLOW_ROOT) && signoff run signoff/cluster_icache.toml -j $(SIGNOFF_CORES) --out build/signoff/full

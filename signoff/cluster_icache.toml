@@ -1,10 +1,14 @@
 include = "signoff/cluster_icache.limits.toml"
 design = "design.json"
 
+# the flow's build folder; a trial layout elsewhere is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/placed.odb"
-gds = "build/flow/final.gds"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -22,3 +26,30 @@ reason = "scan chains are stitched after placement"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# feed points on every second M7 strap of each net, 20 um apart along it
+[power]
+sources.VDD = [
+  ["M7", 6.204, 10.0], ["M7", 6.204, 30.0], ["M7", 6.204, 50.0], ["M7", 6.204, 70.0], ["M7", 6.204, 90.0], ["M7", 6.204, 110.0], ["M7", 6.204, 130.0],
+  ["M7", 27.804, 10.0], ["M7", 27.804, 30.0], ["M7", 27.804, 50.0], ["M7", 27.804, 70.0], ["M7", 27.804, 90.0], ["M7", 27.804, 110.0], ["M7", 27.804, 130.0],
+  ["M7", 49.404, 10.0], ["M7", 49.404, 30.0], ["M7", 49.404, 50.0], ["M7", 49.404, 70.0], ["M7", 49.404, 90.0], ["M7", 49.404, 110.0], ["M7", 49.404, 130.0],
+  ["M7", 71.004, 10.0], ["M7", 71.004, 30.0], ["M7", 71.004, 50.0], ["M7", 71.004, 70.0], ["M7", 71.004, 90.0], ["M7", 71.004, 110.0], ["M7", 71.004, 130.0],
+  ["M7", 92.604, 10.0], ["M7", 92.604, 30.0], ["M7", 92.604, 50.0], ["M7", 92.604, 70.0], ["M7", 92.604, 90.0], ["M7", 92.604, 110.0], ["M7", 92.604, 130.0],
+  ["M7", 114.204, 10.0], ["M7", 114.204, 30.0], ["M7", 114.204, 50.0], ["M7", 114.204, 70.0], ["M7", 114.204, 90.0], ["M7", 114.204, 110.0], ["M7", 114.204, 130.0],
+  ["M7", 135.804, 10.0], ["M7", 135.804, 30.0], ["M7", 135.804, 50.0], ["M7", 135.804, 70.0], ["M7", 135.804, 90.0], ["M7", 135.804, 110.0], ["M7", 135.804, 130.0],
+  ["M7", 157.404, 10.0], ["M7", 157.404, 30.0], ["M7", 157.404, 50.0], ["M7", 157.404, 70.0], ["M7", 157.404, 90.0], ["M7", 157.404, 110.0], ["M7", 157.404, 130.0],
+  ["M7", 179.004, 10.0], ["M7", 179.004, 30.0], ["M7", 179.004, 50.0], ["M7", 179.004, 70.0], ["M7", 179.004, 90.0], ["M7", 179.004, 110.0], ["M7", 179.004, 130.0],
+  ["M7", 200.604, 10.0], ["M7", 200.604, 30.0], ["M7", 200.604, 50.0], ["M7", 200.604, 70.0], ["M7", 200.604, 90.0], ["M7", 200.604, 110.0], ["M7", 200.604, 130.0],
+]
+sources.VSS = [
+  ["M7", 4.860, 10.0], ["M7", 4.860, 30.0], ["M7", 4.860, 50.0], ["M7", 4.860, 70.0], ["M7", 4.860, 90.0], ["M7", 4.860, 110.0], ["M7", 4.860, 130.0],
+  ["M7", 26.460, 10.0], ["M7", 26.460, 30.0], ["M7", 26.460, 50.0], ["M7", 26.460, 70.0], ["M7", 26.460, 90.0], ["M7", 26.460, 110.0], ["M7", 26.460, 130.0],
+  ["M7", 48.060, 10.0], ["M7", 48.060, 30.0], ["M7", 48.060, 50.0], ["M7", 48.060, 70.0], ["M7", 48.060, 90.0], ["M7", 48.060, 110.0], ["M7", 48.060, 130.0],
+  ["M7", 69.660, 10.0], ["M7", 69.660, 30.0], ["M7", 69.660, 50.0], ["M7", 69.660, 70.0], ["M7", 69.660, 90.0], ["M7", 69.660, 110.0], ["M7", 69.660, 130.0],
+  ["M7", 91.260, 10.0], ["M7", 91.260, 30.0], ["M7", 91.260, 50.0], ["M7", 91.260, 70.0], ["M7", 91.260, 90.0], ["M7", 91.260, 110.0], ["M7", 91.260, 130.0],
+  ["M7", 112.860, 10.0], ["M7", 112.860, 30.0], ["M7", 112.860, 50.0], ["M7", 112.860, 70.0], ["M7", 112.860, 90.0], ["M7", 112.860, 110.0], ["M7", 112.860, 130.0],
+  ["M7", 134.460, 10.0], ["M7", 134.460, 30.0], ["M7", 134.460, 50.0], ["M7", 134.460, 70.0], ["M7", 134.460, 90.0], ["M7", 134.460, 110.0], ["M7", 134.460, 130.0],
+  ["M7", 156.060, 10.0], ["M7", 156.060, 30.0], ["M7", 156.060, 50.0], ["M7", 156.060, 70.0], ["M7", 156.060, 90.0], ["M7", 156.060, 110.0], ["M7", 156.060, 130.0],
+  ["M7", 177.660, 10.0], ["M7", 177.660, 30.0], ["M7", 177.660, 50.0], ["M7", 177.660, 70.0], ["M7", 177.660, 90.0], ["M7", 177.660, 110.0], ["M7", 177.660, 130.0],
+  ["M7", 199.260, 10.0], ["M7", 199.260, 30.0], ["M7", 199.260, 50.0], ["M7", 199.260, 70.0], ["M7", 199.260, 90.0], ["M7", 199.260, 110.0], ["M7", 199.260, 130.0],
+]

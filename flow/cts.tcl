@@ -1,0 +1,135 @@
+source [file join [file dirname [info script]] corners.tcl]
+read_db $::env(FLOW_BUILD)/scan.odb
+source [file join [file dirname [info script]] constraints.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+
+# The platform's clock wire is 51 ohm/um. The tree is routed on M5 and above,
+# which has 19.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+
+# macros off the tree
+# The tree builder would give the macros a tree of their own, far from the
+# registers' latency, so their clock pins are hung on the register tree after.
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne $clock_net} {
+    error "macro [$inst getName] is not clocked by clk"
+  }
+  $pin disconnect
+  lappend macros $inst
+}
+
+# tree
+clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+detailed_placement
+
+# macros on the register tree
+# Each macro goes on the ungated tree net near its clock pin whose arrival is
+# closest to 40 ps ahead of the registers' mean at the slow corner. The early
+# clock takes some of the 50 ps hold of the macro inputs off the data paths,
+# where the write and address paths have room. A gated net is never used,
+# since it would stop the macro's clock.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] - 40e-12}]
+set candidates {}
+set nets [list $clock_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lappend nets $output
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise] core_clk slow]
+    lappend candidates [list $output $inst $arrival]
+  }
+}
+set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+foreach inst $macros {
+  set box [[$inst findITerm clk] getBBox]
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net driver arrival
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    set score [expr {$distance > $reach ? 1.0 + $distance : abs($arrival - $target)}]
+    if {![llength $best] || $score < [lindex $best 0]} {
+      set best [list $score $net $arrival $distance]
+    }
+  }
+  lassign $best score net arrival distance
+  [$inst findITerm clk] connect $net
+  puts [format "cts: %s on %s, %.1f um from its driver, arrival %.1f ps for %.1f" [$inst getName] [$net getName] \
+    [expr {$distance / double([$block getDbUnitsPerMicron])}] [expr {$arrival * 1e12}] [expr {$target * 1e12}]]
+}
+
+# Port budgets count from the registers' mean arrival once the tree is built,
+# so the SDC is read again.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] constraints.tcl]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew -setup
+clock_report core_clk
+
+# repair at both corners
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# scan link hold
+# Most hold misses after the tree are on scan links, where a flop's QN drives
+# the next flop's SI with little wire between. They are mended in bulk with a
+# chain of BUFx2 ahead of each such SI pin, about 10 ps a buffer at the fast
+# corner, which the resizer would do one endpoint at a time.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set hold_buffers 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set added 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {![string match */SI [get_full_name $pin]]} continue
+    set count [expr {int(ceil(-[$path_end slack] / 10e-12))}]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location $location -buffer_name scan_hold_$hold_buffers -net_name scan_hold_net_$hold_buffers
+      incr hold_buffers
+      incr added
+    }
+  }
+  puts "cts: scan hold pass $pass, $added buffers"
+  if {!$added} break
+}
+detailed_placement
+
+repair_timing -hold -hold_margin 0 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+clock_report core_clk
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -scenes slow -format end -group_path_count 5
+report_checks -path_delay min -scenes fast -format end -group_path_count 5
+report_design_area
+
+global_connect
+write_db $::env(FLOW_BUILD)/cts.odb
