@@ -22,7 +22,9 @@ early: place
 ci:
 	scripts/ci.sh
 
-picture: $(BUILD)/flow/placed.odb
+PICTURE_DB ?= $(BUILD)/flow/cts.odb
+
+picture: $(PICTURE_DB)
 	scripts/layout_picture.sh $< runs/layout.png
 
 clean:

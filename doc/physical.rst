@@ -311,15 +311,20 @@ timed, and the flow report failed on them. The slack of the remaining paths
 after placement is therefore not a figure for the design, and the run is kept
 only for the floorplan figures above.
 
-Trial layout run 1
-------------------
+Layout runs
+-----------
 
-Trial layout run 1 took the placed database of trial placement run 2 (the RTL
-before the fill unit's reset change) through scan, clock tree, routing and
-GDS, with four threads for each stage.
+Runs are numbered as in the run records.
+
+Run 3
+~~~~~
+
+Run 3 took the placed database of run 2 (the RTL before the fill unit's reset
+change) through scan, clock tree and global routing, with four threads for
+each stage.
 
 =======================================  ======================================
-Figure                                   Trial layout run 1
+Figure                                   Run 3
 =======================================  ======================================
 Scan chains                              8 x 1,677 flops, 1,677 inversions each
 Clock buffers from the tree builder      2,299 (92 of them delay buffers)
@@ -350,7 +355,7 @@ timed from ``scan_enable`` against the gates' early clock. The flow SDC leaves
 ``scan_enable`` free, and in both sign-off modes it is held by case analysis,
 so those paths are not timed at sign-off.
 
-Global routing of trial layout run 1 needed 29 rounds of rip-up to clear its
+Global routing of run 3 needed 29 rounds of rip-up to clear its
 overflow and then finished with none, at 38.6% of the derated resources and
 792,724 um of wire. On the global routes the timing collapsed, though. The
 slow corner's worst setup slack went from -15 ps to -799 ps, the fast
@@ -375,3 +380,37 @@ Skew, fast                          102.8 ps      688.7 ps
 Port registers from the mean, slow  -47.8, +28.7  -121.0, +130.5
 Overflow                            --            0
 ==================================  ============  ============
+
+Detailed routing of run 3 was stopped in its first pass, about
+20 minutes in, so the run has no routed database, GDS, hand-off views or
+sign-off result. The stage times were as follows, with four threads each and
+the machine shared with other jobs.
+
+=================================  ==============
+Stage                              Time
+=================================  ==============
+Scan                               1 min 8 s
+Clock tree and repair              8 min 5 s
+Global route, with pin access      12 min 2 s
+Global route, without pin access   28 min 29 s
+=================================  ==============
+
+Run 4
+~~~~~
+
+Run 4 took the RTL with the fill unit's reset change through a new synthesis,
+placement, scan and clock tree, and was stopped in global routing.
+
+=======================================  ======================================
+Figure                                   Run 4
+=======================================  ======================================
+Scan chains                              8 x 1,677 flops
+Scan hold buffers                        4,456
+Latency, slow corner                     mean 432.7 ps, 358.2 to 512.7 ps
+Skew, slow / fast                        154.5 / 79.8 ps (target 40)
+Port registers from the mean, slow       -68.9 to +21.3 ps (target 30)
+Port registers from the mean, fast       -40.3 to +15.0 ps
+Macro clocks from the mean, slow         -57.2 to +9.6 ps
+Setup after the tree, slow               WNS -15.6 ps, TNS -31.2 ps
+Hold after the tree, fast                WNS -2.1 ps, TNS -44.6 ps
+=======================================  ======================================

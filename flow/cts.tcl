@@ -3,8 +3,8 @@ read_db $::env(FLOW_BUILD)/scan.odb
 source [file join [file dirname [info script]] constraints.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
-# The platform's clock wire is 51 ohm/um. The tree is routed on M5 and above,
-# which has 19.
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# to M7, and M5's 19 ohm/um is the closer estimate.
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]

@@ -13,7 +13,8 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 =====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
 1      2f0688b        placement (failed)   --      --       --      0         --     6,518     r01_untimed_refill.rst
 2      bdca97c        placement            +4.7    0        --      0         --     6,537     r02_trial_placement.rst
-3      bdca97c        clock tree (trial)   -15.3   -29.7    -2.2    --        --     9,060     r05_trial_clock_tree.rst
+3      bdca97c        global route         -15.3   -29.7    -2.2    0         --     9,060     r05_trial_clock_tree.rst
+4      c97ea3d        clock tree           -15.6   -31.2    -2.1    --        --     --        r05_trial_clock_tree.rst
 =====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
 
 Runs of the function checks:

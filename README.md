@@ -9,17 +9,18 @@ the L2 channel sit around the slices. The block is one flat ASAP7 level with
 one clock at 943 ps (1.06 GHz), built with OpenROAD-flow-scripts synthesis and
 the project's own Tcl stages.
 
-![placed cluster_icache, run 2](runs/layout.png)
+![cluster_icache after the clock tree, run 4](runs/layout.png)
 
-The picture is the placed database of run 2. The five light blocks are the
-eight macros, whose backs touch between neighbouring slices, and the slice
+The picture is the database of run 4 after scan stitching and the clock tree,
+made by `make picture` (scripts/layout_picture.sh). The five light blocks are
+the eight macros, whose backs touch between neighbouring slices, and the slice
 logic fills the four channels between them.
 
 ## Targets and results
 
-The function figures come from run F4 on commit `c97ea3d`, the physical ones
-from run 2 on RTL commit `bdca97c`, whose RTL differs from `c97ea3d` only in
-the reset term of the fill unit's L2 request output. The runs are described
+The function figures and run 4 come from RTL commit `c97ea3d`, runs 2 and 3
+from RTL commit `bdca97c`, whose RTL differs from `c97ea3d` only in the reset
+term of the fill unit's L2 request output. The runs are described
 in runs/. This is a flat block, so flat timing is its sign-off timing.
 
 | Target | Limit | Measured | Run |
@@ -36,7 +37,9 @@ in runs/. This is a flat block, so flat timing is its sign-off timing.
 | Utilisation of the macro-free core | 50% | 47.4% after placement | run 2 |
 | Aspect ratio, west to east | about 1.5:1 | 1.500 (204.12 x 136.08 um core) | run 2 |
 | SLVT share | <= 32% of cells | 15.3% synthesis, 9.2% placed | run 2, project check |
-| Clock skew, port registers about the mean | 40 ps, 30 ps | open (trial tree: 190 ps at SS) | -- |
+| Scan chains, balanced, shift simulation | 8 chains within one flop | 8 chains of 1,677 flops, 8 of 8 pass | run 3, project check |
+| Clock skew, SS and FF | 40 ps | 154.5 ps, 79.8 ps (missed) | run 4 |
+| Port registers about the mean arrival, SS | within 30 ps | -68.9 to +21.3 ps (missed) | run 4 |
 | Setup and hold, `func` and `shift`, SS and FF, routed | >= 0 | not yet measured | -- |
 | Static IR drop | <= 3% per rail | not yet measured | -- |
 | DRC, LVS | clean | not yet measured | -- |
@@ -49,9 +52,11 @@ the testbench, the full RTL at `LINES_PER_SLICE` = 64, the constraints of both
 modes, the flow through placement with placed timing met at the slow corner
 with ideal clocks, and the project's four-state, SLVT and scan-shift checks.
 
-Open: the clock tree (a trial tree had 190 ps of skew against 40 ps), routing,
-GDS, the hand-off views and a complete sign-off run, RTL freeze and the A0
-outline, and then B0. The design is not signed off. One mutant survives
+Open: the clock tree (run 4 has 154.5 ps of skew against 40 ps, and timing
+collapsed on the global routes of run 3), detailed routing, GDS, the hand-off
+views and a complete sign-off run, RTL freeze and the A0 outline, and then B0.
+The flow stages from scan to GDS and the `signoff-run` target exist, but
+detailed routing, GDS, hand-off and `signoff-run` have not completed a run. The design is not signed off. One mutant survives
 because no test at the ports can reach it (runs/r04_reset_fault.rst).
 
 ## Tools
@@ -72,7 +77,7 @@ from Debian's packages.
 | `make synth`, `floorplan`, `pdn`, `global`, `place` | the flow stages, each saving a database in build/flow |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make checks` | the project's own checks: four-state reset, SLVT share, scan shift, skew |
-| `make picture` | the layout picture from the placed database |
+| `make picture` | the layout picture, from the database after the clock tree |
 
 build/ may be a link to a folder elsewhere. Every result is rebuilt from the
 committed files.
