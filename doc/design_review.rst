@@ -3,7 +3,7 @@ Design review
 
 The plan of ``cluster_icache`` was reviewed against the requirements before
 design work, in three independent reads: normal operation; limits, errors and
-mode changes; and the budgets. Each finding below was shown with a failing
+mode changes; and the budgets. A second read of the plan gave R10 to R13. Each finding below was shown with a failing
 case. The specification already contains each fix. The last column names the
 test or run that covers the finding, and states where that test is still open.
 
@@ -115,6 +115,57 @@ Findings
      - The M6 to M7 connections, macro grids included, get a cut pitch that
        meets the rule.
      - Sign-off drc on the first routed database, open until routing exists.
+
+   * - R10
+     - Two open misses could own one way. With the set's pointer at way 0,
+       port 0 misses A and holds way 0 while the L2 is slow. Port 1 misses B,
+       C and D, which take ways 1 to 3 and fill, and then E, which finds the
+       pointer back at way 0. Had E taken way 0, A's beats would make it valid
+       and E's beats would then overwrite it, so a hit on A would return E's
+       instructions.
+     - high
+     - A lookup whose victim way is held by an open register that is not
+       dropped opens no fill and is answered with the miss flag, and the
+       pointer does not move. A dropped register never writes, so its way
+       can be taken.
+     - Bench review run, victim way held by an open miss: E is refused with no
+       L2 request while A is open, then A hits with A's data and E is filled
+       once.
+   * - R11
+     - A slice-enable change could strand a miss register. With slice 0 off,
+       port 0's miss on X opens in slice 1. A packet enables slice 0 before
+       X's beats return. Had beats been matched only in the slice that the
+       new map names, slice 1's register would never close, and every later
+       port 0 miss in slice 1 would be refused until a reset.
+     - high
+     - Every slice compares each beat with all of its own open registers,
+       whatever the map says, and a dropped register collects its beats
+       without writing and then closes.
+     - Bench review run, slice-enable change during a miss, including a
+       request that was queued under the old map and looked up after the
+       change, swept over nine timings.
+   * - R12
+     - Shift-mode sign-off could time no gated flop. With ``scan_enable`` held
+       at 1, OpenSTA passes no clock through the clock gates, so no scan
+       link would get a hold check in either sign-off mode.
+     - medium
+     - See the note on R12 below.
+     - Sign-off timing in ``shift`` at the fast corner on the routed
+       database.
+   * - R13
+     - Beats of a request from before a reset could fill a miss opened after
+       it. The hub has read the old code of X, the block alone is reset, and
+       the first fetch after reset misses X. The old beats carry X's line
+       address and would be written, so X would become valid with stale
+       code.
+     - high
+     - The interface requires ``rst_n`` to stay low until the hub has
+       returned or cancelled every request of this block. Beats during reset
+       have no effect.
+     - Bench review run, reset during an outstanding miss: beats from cycle a,
+       from a + 1, and cancelled, then a fetch in the first accepted cycle
+       after reset that misses, is requested again and hits with the new
+       data.
 
 Notes
 -----

@@ -265,6 +265,11 @@ responses to earlier requests. The first cycle in which a fetch port accepts a
 request after reset is r + 2, and a request transferred in that cycle is
 answered in r + 8 if uncontended.
 
-The hub may have taken a request before the reset, and beats for it may arrive
-after reset. They match no register and are discarded, unless a new fill for
-the same line is open, in which case they carry that line's current data.
+The hub may have taken requests before the reset. ``rst_n`` must stay low
+until the hub has returned or cancelled every request of this block that it
+has taken, so that no beat of a request from before the reset arrives from
+cycle r + 2 on. Beats while ``rst_n`` is low have no effect. The block cannot
+tell such a beat from a beat of a new request for the same line: a late beat
+that met a new fill of its line would be written, and the line would become
+valid with data that the hub read before the reset. A late beat for a line
+with no open register is discarded.

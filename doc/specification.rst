@@ -187,7 +187,7 @@ open miss registers. A slice with a matching register that is not dropped, and
 whose mask bit for that beat is clear, writes the beat into the macros at the
 end of cycle f + 1, straight from the refill register. A matching dropped
 register takes the beat into its mask without a write. Every other beat, such
-as a stray beat after a reset or a repeated beat, is discarded. The register
+as a repeated beat or a beat for a line with no open register, is discarded. The register
 closes on the edge on which its mask becomes complete. If it is not dropped,
 the way's valid bit is set on that same edge.
 
@@ -238,6 +238,13 @@ logic that is being reset. The reset latency of every port is given in
 doc/interface.rst. After reset all slices are enabled, parity checking is
 enabled, all lines are invalid, no miss register is open and all queues are
 empty. The data macros are not reset.
+
+A reset clears the miss registers but not the hub's requests. Beats carry only
+a line address, so a beat of a request from before the reset would fill a new
+miss for the same line with data that the hub read before the reset. The hub
+must therefore hold ``rst_n`` low until it has returned or cancelled every
+request of this block that it has taken. Beats and packets that arrive while
+``rst_n`` is low have no effect.
 
 There is one clock domain and no crossing.
 

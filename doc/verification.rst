@@ -162,7 +162,7 @@ test=reset          1,470   0.1 s  Six resets of one to five cycles in traffic, 
                                    cycles under a workload stream of two lines per
                                    port, which keeps a hit in every stage of every
                                    slice.
-test=review         2,250   0.1 s  Protocol cases C1 and C3, design review R1, R2 and R4
+test=review         3,570   0.1 s  Protocol cases C1 to C3, design review R1, R2, R4, R10, R11, R13
                                    (below).
 test=disable        2,910   0.2 s  Design review R3 (below).
 test=replay,ways    4,460   0.3 s  Design review R6, then the set and way tests (below).
@@ -229,19 +229,43 @@ R4        The gap between the last beat of a fill and an invalidate-all packet i
           the next fetch of the line must miss and its line must be requested again.
 R6        One warp per port misses on 16 lines of slice 2, with a fixed latency of 12
           cycles and beats in order. Every fetch must hit within 8 replays.
+R10       Port 0 holds way 0 of a set of slice 0 with its beats held back, port 1 fills
+          ways 1 to 3 and then misses on a fifth line E. E must be refused with no L2
+          request while the held fill is open. The held line must then hit with its
+          own data, and E must be requested once, filled and hit with E's data.
+R11       With slice 0 disabled, port 0's miss on a line of home slice 0 opens in slice
+          1 and its beats are held back. A packet enables slice 0, and the beats are
+          then returned. A later port 0 miss on a line of home slice 1 must be
+          requested once and hit within 10 fetches. A second part queues the request
+          behind three older heads and sweeps its lookup from cycle p - 1 to p + 7.
+R13       A fill is reset with its beats returned from cycle a, from a + 1, or
+          cancelled, and the memory version is raised during the reset. A fetch of the
+          line presented in cycle r must be accepted in r + 2, miss, be requested a
+          second time and hit with the new data.
 C1        A replay looked up in the cycle in which the last beat is written must miss
           and open no fill, and a fetch one cycle later must hit.
 C3        A fetch looked up in cycle p + 1 of an invalidate-all packet that follows a
           memory change must hit with the data of before the change, and one looked up
           in cycle p + 2 must miss.
+C2        Slice 0 is disabled, ports 0 to 3 miss on lines A0 to A3 of home slice 0, the
+          hub takes the request for A0 and holds ``l2_req_ready`` low, and a packet
+          enables every slice. The four misses are repeated and open in slice 0. The
+          beats of the first A0 request close slice 0's A0 register while its request
+          is queued. Port 0's miss on a line E of slice 0 must be refused while the
+          queue holds four requests, A0 must keep hitting through its discarded beats,
+          and E must then be requested once and hit with its own data.
 Notes     The reset run covers the handshake outputs taking reset one stage ahead, and
           the latency figure is measured on uncontended requests only.
 ========  ==============================================================================
 
-Design review R5 and the note on clock gate enables are flow items with no
-bench test. Protocol case C2 (a full request queue after stale beats close a
-register early) has no directed test. Queues of four waiting requests occur in
-the fills and random runs, where the model predicts the refused allocations.
+Design review R5 and R12 and the note on clock gate enables are flow items
+with no bench test. The C2 test sees the queue only through the ports: a fifth
+entry would show as the eviction of A0 and in the request counts and order.
+After the hub resumes, the test waits for the second A0 request to leave
+before E is replayed, so the refusal is checked only while the hub is stalled
+and the first cycle in which E may open is not pinned. R10, R11, R13 and C2
+each use one set and fixed ports. Beats that arrive after a reset for a
+request from before it are outside the interface and are not tested.
 Case C4 (more lines missed in one set than it has ways) is kept out of the
 replay bounds, as described above.
 

@@ -101,6 +101,7 @@ module cluster_icache_tb;
   longint cycle_limit = 30000;
   longint check_from = 3;
   int errors = 0;
+  bit own_line_check = 1'b0;
   logic [63:0] random_state = 64'h2545_f491_4f6c_dd1d;
 
   function automatic void finish_run();
@@ -456,6 +457,23 @@ module cluster_icache_tb;
     beat_list.delete(chosen);
   endfunction
 
+  // the hub drops every beat it still owes for a line
+  function automatic int l2_withdraw(line_t line);
+    int count;
+    count = 0;
+    for (int index = beat_list.size() - 1; index >= 0; index--)
+      if (beat_list[index].line == line) begin
+        if (beat_list[index].counted && inflight.exists(beat_list[index].key)) begin
+          inflight[beat_list[index].key]--;
+          if (inflight[beat_list[index].key] == 0)
+            inflight_crossed[beat_list[index].key] = 1'b0;
+        end
+        beat_list.delete(index);
+        count++;
+      end
+    return count;
+  endfunction
+
   function automatic bit l2_quiet();
     return beat_list.size() == 0 && extra_list.size() == 0 && packet_list.size() == 0;
   endfunction
@@ -538,6 +556,13 @@ module cluster_icache_tb;
     end
     ticket_hit[request.ticket] = resp_hit[port];
     ticket_cycle[request.ticket] = cycle;
+
+    // independent of the model: a hit carries its own line at the current memory version
+    if (own_line_check && resp_hit[port] &&
+        resp_data[port] !== memory_chunk(address_line(request.address), address_chunk(request.address),
+                                         memory_version))
+      report($sformatf("hit on %h at port %0d returned data other than its own line's current data",
+                       request.address, port));
 
     // latency of uncontended requests, pin to pin
     if (model.answered_valid[port] && model.answered[port].uncontended) begin
@@ -1443,6 +1468,331 @@ module cluster_icache_tb;
     fetch_until_hit(3, line_address(line, 2'd1));
   endtask
 
+  // directed miss cases
+  function automatic void case_result(string name, int errors_before);
+    if (errors == errors_before)
+      $display("passed: %s", name);
+    else
+      $display("failed: %s (%0d errors)", name, errors - errors_before);
+  endfunction
+
+  function automatic string cycle_offset(string base, int offset);
+    return $sformatf("%s %s %0d", base, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // replay a miss until it hits, then expect the line's request count to be exactly requests
+  task automatic complete_miss(int port, line_t line, int limit, int requests, string what);
+    bit hit;
+    int tries;
+    int taken;
+    hit = 1'b0;
+    tries = 0;
+    while (!hit && tries < limit) begin
+      wait_answer(fetch(port, line_address(line, 2'(tries))), hit);
+      tries++;
+    end
+    taken = takes_of.exists(line) ? takes_of[line] : 0;
+    if (!hit && taken < requests)
+      report($sformatf("%s: line %h not requested from the L2 within %0d fetches on port %0d", what, line,
+                       tries, port));
+    else if (!hit)
+      report($sformatf("%s: line %h requested but still a miss after %0d fetches on port %0d", what, line,
+                       tries, port));
+    else if (taken != requests)
+      report($sformatf("%s: line %h requested %0d times, expected %0d", what, line, taken, requests));
+  endtask
+
+  task automatic review_victim_held();
+    string name;
+    int errors_before;
+    int set;
+    line_t held;
+    line_t filled[3];
+    line_t refused;
+
+    name = "victim way held by an open miss";
+    errors_before = errors;
+    l2_setup(100, 4, 8, 2, 1'b0);
+    apply_reset(2);
+    run(3);
+    set = 11;
+    if (model.victim[0][set] != 2'd0)
+      report($sformatf("%s: pointer of slice 0 set %0d at way %0d after reset", name, set, model.victim[0][set]));
+
+    // port 0 opens way 0 and the hub holds its beats
+    held = make_line(32'h1200, set, 0);
+    pause_after[held] = 0;
+    expect_fetch(0, line_address(held, 2'd0), 1'b0, {name, ": first fetch of A"});
+    wait_takes(held, 1, name);
+
+    // port 1 fills ways 1 to 3, which brings the pointer back to way 0
+    for (int index = 0; index < 3; index++) begin
+      filled[index] = make_line(32'h1201 + index, set, 0);
+      complete_miss(1, filled[index], 10, 1, $sformatf("%s: line %0d of port 1", name, index + 1));
+    end
+
+    // way 0 is still being filled, so E opens nothing
+    refused = make_line(32'h1204, set, 0);
+    for (int chunk = 0; chunk < 4; chunk++)
+      expect_fetch(1, line_address(refused, 2'(chunk)), 1'b0, {name, ": E while A is outstanding"});
+    run(10);
+    if (takes_of.exists(refused))
+      report($sformatf("%s: E (%h) requested while A was outstanding", name, refused));
+    for (int index = 0; index < 3; index++)
+      expect_fetch(1, line_address(filled[index], 2'(index)), 1'b1, {name, ": filled line after E was refused"});
+
+    // A completes in way 0, then E takes the way
+    pause_after.delete(held);
+    wait_beats(held, 4);
+    run(2);
+    for (int chunk = 0; chunk < 4; chunk++)
+      expect_fetch(0, line_address(held, 2'(chunk)), 1'b1, {name, ": A after its beats"});
+    complete_miss(1, refused, 10, 1, {name, ": E after A completed"});
+    expect_fetch(1, line_address(refused, 2'd3), 1'b1, {name, ": E after its fill"});
+    wait_idle();
+    case_result(name, errors_before);
+  endtask
+
+  task automatic review_enable_change();
+    string name;
+    int errors_before;
+    line_t line;
+
+    name = "slice-enable change during a miss";
+    errors_before = errors;
+    l2_setup(100, 4, 8, 2, 1'b0);
+    apply_reset(2);
+    run(3);
+
+    // X opens port 0's register in slice 1 while slice 0 is off
+    send_packet(packet_data(4'b1110, 1, 0, 0, 0, 0));
+    wait_packets_sent();
+    run(3);
+    line = make_line(32'h1400, 2, 0);
+    pause_after[line] = 0;
+    expect_fetch(0, line_address(line, 2'd0), 1'b0, {name, ": X with slice 0 off"});
+    wait_takes(line, 1, name);
+    if (!(model.miss[1][0].open && model.miss[1][0].line == line))
+      report($sformatf("%s: X (%h) did not open port 0's register in slice 1", name, line));
+
+    // slice 0 back on, then X's beats close the dropped register
+    send_packet(packet_data(4'b1111, 1, 0, 0, 0, 0));
+    wait_packets_sent();
+    run(3);
+    pause_after.delete(line);
+    wait_beats(line, 4);
+    run(2);
+    complete_miss(0, make_line(32'h1401, 3, 1), 10, 1, {name, ": Y after X's beats"});
+    wait_idle();
+
+    // X waits behind three older heads on slice 1, so its lookup is five cycles after its transfer
+    for (int offset = -6; offset <= 2; offset++) begin
+      string what;
+      longint packet_cycle;
+      int serial;
+      int ticket;
+      bit hit;
+      serial = offset + 6;
+      what = {name, ", ", cycle_offset("X queued from cycle p", offset)};
+      send_packet(packet_data(4'b1110, 1, 0, 0, 0, 0));
+      wait_packets_sent();
+      run(3);
+      line = make_line(32'h1410 + serial, 4, 0);
+      packet_cycle = cycle + 10;
+      for (int port = 1; port < PORTS; port++)
+        void'(fetch(port, line_address(make_line(32'h1420 + serial * 4 + port, 8 + port, 1), 2'd0), -1,
+                    packet_cycle + offset - 1));
+      ticket = fetch(0, line_address(line, 2'd0), -1, packet_cycle + offset);
+      send_packet_at(packet_data(4'b1111, 1, 0, 0, 0, 0), packet_cycle);
+      wait_answer(ticket, hit);
+      if (hit)
+        report($sformatf("%s: X (%h) hit", what, line));
+      if (!ticket_transfer.exists(ticket) || ticket_transfer[ticket] != packet_cycle + offset ||
+          ticket_cycle[ticket] != packet_cycle + offset + 8)
+        report($sformatf("%s: X transferred in cycle %0d and answered in cycle %0d, expected %0d and %0d", what,
+                         ticket_transfer.exists(ticket) ? ticket_transfer[ticket] : -1, ticket_cycle[ticket],
+                         packet_cycle + offset, packet_cycle + offset + 8));
+
+      // slice 1 is enabled in X's lookup and allocation cycles, so X is requested
+      wait_takes(line, 1, what);
+      wait_beats(line, 4);
+      run(2);
+      complete_miss(0, make_line(32'h1430 + serial, 3, 1), 10, 1, {what, ": Y after X's beats"});
+      wait_idle();
+    end
+    case_result(name, errors_before);
+  endtask
+
+  task automatic review_reset_miss();
+    string name;
+    string variants[3];
+    int errors_before;
+    int order[4];
+
+    name = "reset during an outstanding miss";
+    variants = '{"beats from cycle a", "beats from cycle a + 1", "beats cancelled"};
+    order = '{2, 0, 3, 1};
+    errors_before = errors;
+    l2_setup(100, 4, 8, 2, 1'b0);
+    for (int variant = 0; variant < 3; variant++) begin
+      string what;
+      line_t line;
+      int ticket;
+      bit hit;
+      what = {name, ", ", variants[variant]};
+      line = make_line(32'h1300 + variant, 7, 0);
+      pause_after[line] = 0;
+      expect_fetch(0, line_address(line, 2'd0), 1'b0, {what, ": first fetch"});
+      wait_takes(line, 1, what);
+      run(2);
+
+      // the old beats go out while rst_n is low, with the memory as it was before the reset
+      if (l2_withdraw(line) != 4)
+        report($sformatf("%s: the L2 model did not hold four beats of %h", what, line));
+      pause_after.delete(line);
+      if (variant < 2)
+        for (int index = 0; index < 4; index++)
+          extra_list.push_back('{line: line, beat: 2'(order[index]), due: cycle + variant + index,
+                                 counted: 1'b0, key: '0});
+      apply_reset(6);
+      memory_version++;
+
+      ticket = fetch(0, line_address(line, 2'd1), -1, cycle);
+      wait_answer(ticket, hit);
+      if (!ticket_transfer.exists(ticket) || ticket_transfer[ticket] != reset_end + 2)
+        report($sformatf("%s: fetch after reset transferred in cycle %0d, reset ended in cycle %0d", what,
+                         ticket_transfer.exists(ticket) ? ticket_transfer[ticket] : -1, reset_end));
+      if (hit)
+        report($sformatf("%s: first fetch of %h after reset hit", what, line));
+      complete_miss(0, line, 10, 2, {what, ": refill after reset"});
+      wait_idle();
+    end
+    case_result(name, errors_before);
+  endtask
+
+  task automatic review_queue_full();
+    string name;
+    int errors_before;
+    int set;
+    line_t lines[4];
+    line_t extra;
+    int tickets[$];
+    int waited;
+    bit hit;
+
+    name = "slice queue full after an enable change";
+    errors_before = errors;
+    l2_setup(100, 4, 8, 2, 1'b0);
+    apply_reset(2);
+    run(3);
+    set = 6;
+    for (int port = 0; port < PORTS; port++) begin
+      lines[port] = make_line(32'h1500 + port, set, 0);
+      pause_after[lines[port]] = 0;
+    end
+    extra = make_line(32'h1504, set, 0);
+
+    // slice 0 off: A0 to A3 open in slice 1, the hub takes A0 and then stalls
+    send_packet(packet_data(4'b1110, 1, 0, 0, 0, 0));
+    wait_packets_sent();
+    run(3);
+    expect_fetch(0, line_address(lines[0], 2'd0), 1'b0, {name, ": A0 with slice 0 off"});
+    wait_takes(lines[0], 1, name);
+    l2_ready_percent = 0;
+    tickets.delete();
+    for (int port = 1; port < PORTS; port++)
+      tickets.push_back(fetch(port, line_address(lines[port], 2'd0)));
+    foreach (tickets[index]) begin
+      wait_answer(tickets[index], hit);
+      if (hit)
+        report($sformatf("%s: A%0d hit with slice 0 off", name, index + 1));
+    end
+    run(4);
+    if (!(l2_req_valid && l2_req_line == lines[1]))
+      report($sformatf("%s: the stalled hub is not shown A1 (valid %b, line %h)", name, l2_req_valid,
+                       l2_req_line));
+
+    // every slice on: A0 to A3 open again in slice 0 and fill its queue
+    send_packet(packet_data(4'b1111, 1, 0, 0, 0, 0));
+    wait_packets_sent();
+    run(3);
+    tickets.delete();
+    for (int port = 0; port < PORTS; port++)
+      tickets.push_back(fetch(port, line_address(lines[port], 2'd1), -1, cycle + 2));
+    foreach (tickets[index]) begin
+      wait_answer(tickets[index], hit);
+      if (hit)
+        report($sformatf("%s: A%0d hit in slice 0 before any fill", name, index));
+    end
+    run(4);
+    if (model.l2_pending[0].size() != 4)
+      report($sformatf("%s: %0d requests waiting in slice 0, expected 4", name, model.l2_pending[0].size()));
+
+    // the beats of the hub's A0 request close both A0 registers while slice 0's request still waits
+    pause_after.delete(lines[0]);
+    wait_beats(lines[0], 4);
+    run(2);
+    pause_after[lines[0]] = 4;
+    expect_fetch(0, line_address(lines[0], 2'd2), 1'b1, {name, ": A0 after the hub's beats"});
+
+    // E names A0's way, and only the full queue refuses it
+    for (int chunk = 0; chunk < 3; chunk++)
+      expect_fetch(0, line_address(extra, 2'(chunk)), 1'b0, {name, ": E with slice 0's queue full"});
+    expect_fetch(1, line_address(lines[0], 2'd3), 1'b1, {name, ": A0 after E was refused"});
+    if (model.victim[0][set] != 2'd0 || model.miss[0][0].open)
+      report($sformatf("%s: E is not refused by the queue alone in the model", name));
+
+    // the hub resumes and takes slice 0's orphaned A0 request
+    pause_after[extra] = 0;
+    l2_ready_percent = 100;
+    waited = 0;
+    while ((takes_of.exists(lines[0]) ? takes_of[lines[0]] : 0) < 2 && waited < 100) begin
+      tick();
+      waited++;
+    end
+    if (takes_of[lines[0]] != 2)
+      report($sformatf("%s: slice 0's A0 request not taken (%0d requests of A0)", name, takes_of[lines[0]]));
+
+    // its beats write nothing, so back-to-back hits on A0 in slice 0 go on around them
+    tickets.delete();
+    for (int index = 0; index < 12; index++)
+      tickets.push_back(fetch(1, line_address(lines[0], 2'(index)), -1, cycle + 1));
+    run(3);
+    pause_after.delete(lines[0]);
+    wait_beats(lines[0], 8);
+    foreach (tickets[index]) begin
+      wait_answer(tickets[index], hit);
+      if (!hit)
+        report($sformatf("%s: A0 missed in cycle %0d among the orphaned beats", name, ticket_cycle[tickets[index]]));
+    end
+
+    // E opens now, and the orphaned beats of A1 to A3 arrive while E's fill is open
+    waited = 0;
+    while (!takes_of.exists(extra) && waited < 10) begin
+      wait_answer(fetch(0, line_address(extra, 2'd3)), hit);
+      if (hit)
+        report($sformatf("%s: E hit before its beats", name));
+      waited++;
+    end
+    if (!takes_of.exists(extra))
+      report($sformatf("%s: E not requested within %0d fetches once slice 0's queue had room", name, waited));
+    for (int port = 1; port < PORTS; port++) begin
+      pause_after.delete(lines[port]);
+      wait_beats(lines[port], 8);
+    end
+    run(2);
+    expect_fetch(0, line_address(extra, 2'd0), 1'b0, {name, ": E after the orphaned beats"});
+    pause_after.delete(extra);
+    complete_miss(0, extra, 10, 1, {name, ": E"});
+    for (int port = 1; port < PORTS; port++) begin
+      expect_fetch(port, line_address(lines[port], 2'(port)), 1'b1, $sformatf("%s: A%0d after its fills", name, port));
+      if (takes_of[lines[port]] != 2)
+        report($sformatf("%s: A%0d requested %0d times, expected 2", name, port, takes_of[lines[port]]));
+    end
+    wait_idle();
+    case_result(name, errors_before);
+  endtask
+
   task automatic test_review();
     review_protocol_cases();
     wait_idle();
@@ -1451,6 +1801,12 @@ module cluster_icache_tb;
     review_single_requests();
     review_packet_sweep();
     wait_idle();
+    own_line_check = 1'b1;
+    review_victim_held();
+    review_enable_change();
+    review_reset_miss();
+    review_queue_full();
+    own_line_check = 1'b0;
   endtask
 
   // each slice disabled in turn
