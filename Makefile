@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/cluster_icache.toml
 BUILD := build
 
-.PHONY: all bench mutants early ci picture clean
+.PHONY: all bench mutants early ci signoff picture clean
 
 all: place
 
@@ -22,7 +22,18 @@ early: place
 ci:
 	scripts/ci.sh
 
-PICTURE_DB ?= $(BUILD)/flow/cts.odb
+# Every result from a clean checkout: the flow to GDS and the hand-off views,
+# the whole sign-off run, then the project's own checks on the routed design.
+# A failing part does not stop the others, and the target fails at the end.
+signoff:
+	$(MAKE) --no-print-directory gds handoff
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory checks SKEW_SPEF=$(BUILD)/flow/handoff/cluster_icache.spef || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
+PICTURE_DB ?= $(BUILD)/flow/final.odb
 
 picture: $(PICTURE_DB)
 	scripts/layout_picture.sh $< runs/layout.png

@@ -176,18 +176,43 @@ Clock tree
 The macros' clock pins are taken off ``clk`` before the tree is built, because
 the tree builder would otherwise give them a tree of their own. The tree is
 built by OpenROAD's tree builder from the ``clk`` pin at the south centre, with
-``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT), sink clustering, and level balancing
-across the clock gates. The tree builder treats the 383 clock gates as the
-sinks of the top tree and builds a subtree below each gate. The tree is
-estimated with M5's wire resistance (19 ohm/um) instead of the platform's clock
-default of 51 ohm/um, since the tree is routed on M4 to M7.
+``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT) and sink clustering. The tree builder
+treats the 383 clock gates as the sinks of the top tree and builds a subtree
+below each gate. The tree is estimated with M5's wire resistance (19 ohm/um)
+instead of the platform's clock default of 51 ohm/um, since the tree is routed
+on M4 to M7.
 
-Each macro's clock pin is then connected to a net of the ungated part of the
-tree, chosen among those whose driver lies within 40 um of the pin as the one
-whose arrival is nearest 40 ps ahead of the registers' mean at the slow corner.
-The early clock takes part of the macros' 50 ps input hold off the data paths,
-where the address and write paths have ample setup slack. A net behind a clock
-gate is never used, since it would stop the macro's clock.
+The tree builder balances the gated branches only coarsely. On run 4 the mean
+arrival of the registers behind one gate ranged from 363 to 512 ps at the slow
+corner, while the registers behind any one gate were mostly within 10 ps of
+each other. The branches are therefore balanced after the tree is built, in
+two levels, from the arrivals measured at the slow corner with the tree's
+estimated parasitics:
+
+1. Gates. A branch is a clock gate with the registers below it, or the
+   registers of one net of the ungated part of the tree. The target is the
+   98th percentile of the branch means. A branch that is early by more than
+   0.7 of a buffer delay gets a chain of ``BUFx2`` (LVT) right ahead of its
+   clock gate, one buffer per buffer delay. A branch more than 10 ps late,
+   with no chain yet, is moved to the latest net of the ungated tree within
+   40 um that arrives early enough. The buffer delay starts at 15 ps and is
+   then taken from the change that the last pass measured.
+2. Leaves. Every net that drives register clock pins is a branch, with the
+   same target and the same rule for early branches. Nothing is moved at
+   this level.
+
+A chain ahead of a gate delays every register below it by the same amount, and
+its buffers sit next to the gate, so the chains add little wire. The chains
+lie outside the common path of any two registers in different branches, so
+their delay counts into the 5% timing derate. At 15 to 20 ps a buffer this is
+about 1 ps for each buffer.
+
+Each macro's clock pin is then connected to the net of the ungated tree within
+40 um of the pin that arrives latest, but no later than 40 ps ahead of the
+target, and delay buffers make up the rest. The early clock takes part of the
+macros' 50 ps input hold off the data paths, where the address and write paths
+have ample setup slack. A net behind a clock gate is never used, since it
+would stop the macro's clock.
 
 Once the tree is built, ``clock_tree_built`` is set and the flow SDC is read
 again, so that the port budgets count from the registers' mean arrival. Setup
@@ -205,15 +230,33 @@ of the port registers against the mean, and the clock arrival at each macro.
 Port registers are the first registers behind every input except ``clk`` and
 ``scan_enable``, and the last registers ahead of every output.
 
+The plan's trunk along the south band, with a branch up each channel and
+column, is not built as such. The tree builder's top tree starts at the same
+root, and the balance above reaches the register arrivals that the trunk was
+meant to give. Building the trunk by hand would still leave the gated branches
+to be balanced by the same two levels.
+
 Routing and fill
 ----------------
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the
-platform's 25% reduction of every layer's capacity. The router is run without
-leave to keep congestion, so the stage stops on any overflow. The stage then
-reports timing on the global routes at both corners, checks antennas before
-and after detailed routing, and routes in detail on four threads. It does not
-repair timing on the global routes.
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks. Over the
+macros M6 is the only horizontal layer, since the macros block M1 to M4, and
+the read data of every slice (256 bits) crosses the macro row there to the
+return crossbar in the east column. With the platform's flat 25% capacity
+reduction on every layer, run 4's tree database overflowed on M6 over the
+east macros of slices 1 and 2 (243 overflows after three rip-up passes). The
+reduction is therefore 30% on M2, where pin access needs room, 25% on M3 and
+10% on M4 to M7, which have no cell pins. The same database then overflowed
+41 times after three passes.
+
+The router is run without leave to keep congestion, so the stage stops on any
+overflow. Timing is then repaired on the global routes' parasitics: electrical
+limits first, then setup and hold (8 ps margin), each followed by legalisation
+and an incremental global route. Antennas are repaired on the global routes.
+The stage saves ``groute.odb`` and the routing guides.
+
+Detailed routing reads ``groute.odb``, checks antennas again and repairs them
+with a second detailed route where needed.
 
 The rows are filled with the platform's plain filler cells. Decap cells carry
 M1 obstructions that can meet wires that are already routed, so they are not

@@ -12,6 +12,10 @@ The ports, the architectural registers and the outcome of every collision are
 given in the interface specification (doc/interface.rst). This document gives
 the organisation, the pipeline and the physical plan.
 
+The RTL is frozen at commit ``c97ea3d``. The files under ``rtl/`` have not
+changed since, and a later change needs a reason from a report, a review or a
+failing test. The A0 outline was fixed at the same point (Floorplan, below).
+
 Address map
 -----------
 
@@ -279,11 +283,22 @@ Floorplan
 ---------
 
 Utilisation is the standard-cell area over the core area that the macros
-leave free. The eight macros take 8 x 16.72 x 84.0 = 11,236 um2. About
-7,600 um2 of cells is expected with scan and repair, so at 50% the free area is
-15,200 um2 and the core about 26,400 um2, or 199 by 133 um at 1.5:1. The
-trial placement replaces these figures, and the outline is fixed at RTL
-freeze.
+leave free. The eight macros take 8 x 16.72 x 84.0 = 11,236 um2. The frozen
+netlist has 7,509.7 um2 of cells with every flop counted as a scan flop. With
+10% allowed for the port, repair, clock tree and hold buffers this is
+8,260.7 um2, so at 50% the free area is 16,521 um2 and the core 27,757 um2.
+At 1.5:1, rounded up to whole sites and rows, the A0 outline is:
+
+==========================  =============================  ==============
+Quantity                    Size                           Area
+==========================  =============================  ==============
+Core                        204.066 x 136.080 um           27,769.3 um2
+Die (2.16 um margin)        208.386 x 140.400 um           29,257.4 um2
+Macro-free core                                            16,533.5 um2
+B0 strip off the north edge 7.29 um                        one eleventh
+==========================  =============================  ==============
+
+The outline is fixed from RTL freeze on and no longer follows the netlist.
 
 ::
 

@@ -34,5 +34,7 @@ export TARGET_UTILIZATION = 0.50
 # cell area added after synthesis (port and repair buffers, clock tree, hold)
 export CELL_GROWTH = 1.10
 export CORE_ASPECT = 1.5
+# A0 core in um, fixed at RTL freeze from the derivation on the frozen netlist
+export A0_CORE = 204.066 136.080
 export SLICE_CHANNEL = 10.0
 export PLACE_DENSITY = 0.60

@@ -29,8 +29,16 @@ foreach inst [$block getInsts] {
 set expected_area [expr {$cell_area * $::env(CELL_GROWTH)}]
 set free_area [expr {$expected_area / $::env(TARGET_UTILIZATION)}]
 set core_area [expr {$free_area + $macro_area}]
-set core_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set derived_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
+set derived_height [expr {ceil($core_area / $derived_width / $row_height) * $row_height}]
+
+# The A0 outline was fixed at RTL freeze from the derivation above. A netlist
+# that derives another outline is reported, and the fixed one is kept.
+lassign $::env(A0_CORE) core_width core_height
+if {abs($derived_width - $core_width) > 1e-6 || abs($derived_height - $core_height) > 1e-6} {
+  puts [format "floorplan: the netlist derives a core of %.3f x %.3f um, and the fixed A0 core is kept" \
+    $derived_width $derived_height]
+}
 
 # The margin is a multiple of the row height and of the M4 and M5 pitch, so
 # that rows and macro pins land on tracks.

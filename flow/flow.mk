@@ -30,7 +30,7 @@ define flow_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan pdn global place timing check-floorplan flow-ci scan cts route gds handoff signoff-run FORCE
+.PHONY: synth floorplan pdn global place timing check-floorplan flow-ci scan cts groute route gds handoff signoff-run FORCE
 
 $(FLOW_OUT)/synth.stamp: $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/flow/config.mk FORCE
 	$(flow_hash)
@@ -44,9 +44,11 @@ $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/global.stamp $(FLOW_ROOT)/flow/place.tcl FO
 	$(flow_hash)
 $(FLOW_OUT)/scan.stamp: $(FLOW_OUT)/place.stamp $(addprefix $(FLOW_ROOT)/flow/,scan.tcl scan_trace.tcl) FORCE
 	$(flow_hash)
-$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/scan.stamp $(addprefix $(FLOW_ROOT)/flow/,cts.tcl corners.tcl clock_report.tcl) FORCE
+$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/scan.stamp $(addprefix $(FLOW_ROOT)/flow/,cts.tcl clock_balance.tcl corners.tcl clock_report.tcl) FORCE
 	$(flow_hash)
-$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/cts.stamp $(FLOW_ROOT)/flow/route.tcl FORCE
+$(FLOW_OUT)/groute.stamp: $(FLOW_OUT)/cts.stamp $(FLOW_ROOT)/flow/global_route.tcl FORCE
+	$(flow_hash)
+$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/groute.stamp $(FLOW_ROOT)/flow/route.tcl FORCE
 	$(flow_hash)
 $(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/route.stamp FORCE
 	$(flow_hash)
@@ -77,7 +79,9 @@ $(FLOW_OUT)/scan.odb: $(FLOW_OUT)/scan.stamp | $(FLOW_OUT)/placed.odb
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.stamp | $(FLOW_OUT)/scan.odb
 	$(call flow_stage,cts)
 
-$(FLOW_OUT)/final.odb: $(FLOW_OUT)/route.stamp | $(FLOW_OUT)/cts.odb
+$(FLOW_OUT)/groute.odb: $(FLOW_OUT)/groute.stamp | $(FLOW_OUT)/cts.odb
+	$(call flow_stage,global_route)
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/route.stamp | $(FLOW_OUT)/groute.odb
 	$(call flow_stage,route)
 
 # GDS by the platform's KLayout merge, which finds the LEFs from the DEF's
@@ -85,17 +89,20 @@ $(FLOW_OUT)/final.odb: $(FLOW_OUT)/route.stamp | $(FLOW_OUT)/cts.odb
 # has no layout for fakeram_256x128, which stays an empty cell.
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.stamp | $(FLOW_OUT)/final.odb
 	cp $(FLOW_OUT)/final.def $(FLOW_OUT)/results/6_final.def
-	$(ORFS) do-gds
+	$(ORFS) do-gds GDS_ALLOW_EMPTY=fakeram_256x128
 	cp $(FLOW_OUT)/results/6_final.gds $@
 
 # abstract, parasitics and one timing model a corner, from an SDC without
 # driving cells, which write_timing_model would count into every arc
-$(FLOW_OUT)/handoff/cluster_icache_fast.lib: $(FLOW_OUT)/handoff.stamp | $(FLOW_OUT)/final.odb
+$(FLOW_OUT)/handoff/cluster_icache_fast.lib: $(FLOW_OUT)/handoff.stamp | $(FLOW_OUT)/final.gds
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $(FLOW_ROOT)/constraints/func.sdc > $(@D)/cluster_icache.sdc
 	$(call flow_stage,handoff)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_slow HANDOFF_CORNER=slow
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_fast HANDOFF_CORNER=fast
+	cp $(FLOW_OUT)/final.v $(@D)/cluster_icache.v
+	cp $(FLOW_OUT)/final.def $(@D)/cluster_icache.def
+	cp $(FLOW_OUT)/final.gds $(@D)/cluster_icache.gds
 
 synth: $(FLOW_OUT)/results/1_synth.odb
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -104,6 +111,7 @@ global: $(FLOW_OUT)/global.odb
 place: $(FLOW_OUT)/placed.odb timing
 scan: $(FLOW_OUT)/scan.odb
 cts: $(FLOW_OUT)/cts.odb
+groute: $(FLOW_OUT)/groute.odb
 route: $(FLOW_OUT)/final.odb
 gds: $(FLOW_OUT)/final.gds
 handoff: $(FLOW_OUT)/handoff/cluster_icache_fast.lib

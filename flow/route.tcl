@@ -1,29 +1,8 @@
 source [file join [file dirname [info script]] corners.tcl]
-read_db $::env(FLOW_BUILD)/cts.odb
+read_db $::env(FLOW_BUILD)/groute.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] constraints.tcl]
-source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] scan_trace.tcl]
-source $::env(FASTROUTE_TCL)
-
-# global route
-# Without -allow_congestion the router stops on any overflow that it can't
-# clear, so the stage fails there.
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -scenes slow -format full_clock_expanded
-report_checks -path_delay min -scenes fast -format full_clock_expanded
-clock_report core_clk
-
-# antennas
-if {[check_antennas -report_file $::env(REPORTS_DIR)/antenna_global.rpt]} {
-  repair_antennas -iterations 5
-  check_placement -verbose
-}
 
 # detailed route
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -output_maze $::env(FLOW_BUILD)/maze.log \

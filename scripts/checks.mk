@@ -27,8 +27,4 @@ skew:
 	scripts/skew_report.tcl slow $(SKEW_DB) $(SKEW_SPEF)
 	scripts/skew_report.tcl fast $(SKEW_DB) $(SKEW_SPEF)
 
-# Scan shift and skew need the stitched chains and a clock tree. Until those
-# exist they are reported as not run, and their own targets fail.
-checks: xcheck slvt $(if $(wildcard $(SCAN_CHAINS)),scan-shift) $(if $(wildcard $(SKEW_DB)),skew)
-	@$(if $(wildcard $(SCAN_CHAINS)),,echo "checks: scan-shift not run, $(SCAN_CHAINS) does not exist";) true
-	@$(if $(wildcard $(SKEW_DB)),,echo "checks: skew not run, $(SKEW_DB) does not exist";) true
+checks: xcheck slvt scan-shift skew

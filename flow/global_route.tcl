@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] corners.tcl]
+read_db $::env(FLOW_BUILD)/cts.odb
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] constraints.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+
+# layer adjustments
+# Over the macros M6 is the only horizontal layer, and the read data of every
+# slice crosses the macro row there to the return crossbar. M4 to M7 are
+# therefore derated less than the platform's flat 25%, and M2 more, where
+# pin access needs the room.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+
+# global route
+# Without -allow_congestion the router stops on any overflow that it can't
+# clear, so the stage fails there.
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+clock_report core_clk
+
+# repair on global-route parasitics
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 8 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+
+# antennas
+if {[check_antennas -report_file $::env(REPORTS_DIR)/antenna_global.rpt]} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -scenes slow -format full_clock_expanded
+report_checks -path_delay min -scenes fast -format full_clock_expanded
+clock_report core_clk
+report_design_area
+
+global_connect
+write_db $::env(FLOW_BUILD)/groute.odb
+write_guides $::env(FLOW_BUILD)/groute.guide
