@@ -17,6 +17,12 @@ proc clock_balance::name_of {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
 
+# flip-flops, not clock gates or macros
+proc clock_balance::is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
 proc clock_balance::loads {net} {
   set loads {}
   if {$net eq "NULL"} {
@@ -50,7 +56,7 @@ proc clock_balance::registers_below {net} {
       set inst [$iterm getInst]
       if {[is_tree_cell $inst]} {
         lappend nets [output_net $inst]
-      } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      } elseif {[is_register $inst]} {
         lappend registers $inst
       }
     }
@@ -125,11 +131,10 @@ proc clock_balance::delay_pins {iterms buffers} {
   set x 0.0
   set y 0.0
   foreach iterm $iterms {
-    set inst [$iterm getInst]
-    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    lassign [$inst getLocation] inst_x inst_y
-    set x [expr {$x + $inst_x / double($dbu) / [llength $iterms]}]
-    set y [expr {$y + $inst_y / double($dbu) / [llength $iterms]}]
+    lappend pins [get_pins [pin_name $iterm]]
+    set box [$iterm getBBox]
+    set x [expr {$x + [$box xMin] / double($dbu) / [llength $iterms]}]
+    set y [expr {$y + [$box yMin] / double($dbu) / [llength $iterms]}]
   }
   for {set step 0} {$step < $buffers} {incr step} {
     insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
@@ -138,30 +143,54 @@ proc clock_balance::delay_pins {iterms buffers} {
   }
 }
 
-# the tree net near a point whose arrival is latest but not after a time,
-# within a reach that doubles until one is found
-proc clock_balance::earlier_net {candidates x y latest reach} {
-  for {set tries 0} {$tries < 4} {incr tries} {
-    set best {}
-    foreach candidate $candidates {
-      lassign $candidate net driver arrival
-      if {$arrival > $latest} continue
-      lassign [$driver getLocation] driver_x driver_y
-      if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
-      if {![llength $best] || $arrival > [lindex $best 1]} {
-        set best [list $net $arrival]
-      }
-    }
-    if {[llength $best]} {
-      return $best
-    }
-    set reach [expr {2 * $reach}]
-  }
-  return {}
+proc clock_balance::pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-# Branches are the clock gates with the registers below them, and the nets of
-# ungated registers. Leaves are the nets that drive registers.
+# connections through the timer
+proc clock_balance::connect {iterm net} {
+  set pin [get_pins [pin_name $iterm]]
+  if {[$iterm getNet] ne "NULL"} {
+    disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  connect_pin [get_full_name [get_nets [$net getName]]] $pin
+}
+
+# the tree net within reach of a point whose arrival is latest but not after
+# a time
+proc clock_balance::earlier_net {candidates x y latest reach} {
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net driver arrival
+    if {$arrival > $latest} continue
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
+    if {![llength $best] || $arrival > [lindex $best 1]} {
+      set best [list $net $arrival]
+    }
+  }
+  return $best
+}
+
+# the tree net whose driver is nearest a point
+proc clock_balance::nearest_net {candidates x y} {
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net driver arrival
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# Branches are the clock gates with the registers below them, the nets of
+# ungated registers and the macros, each with its offset from the target.
+# Leaves are the nets that drive registers. A macro is clocked 40 ps ahead of
+# the registers, which takes part of its 50 ps input hold off the data paths,
+# where the address and write paths have room.
 proc clock_balance::branches {clock_net level} {
   set block [ord::get_db_block]
   set branches {}
@@ -171,16 +200,20 @@ proc clock_balance::branches {clock_net level} {
       if {[string match ICG* [[$inst getMaster] getName]]} {
         set registers [registers_below [[$inst findITerm GCLK] getNet]]
         if {[llength $registers]} {
-          lappend branches [list [list [$inst findITerm CLK]] [lmap register $registers {name_of $register}]]
+          lappend branches [list [list [$inst findITerm CLK]] [lmap register $registers {name_of $register}] 0.0]
         }
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend branches [list [list [$inst findITerm clk]] {} -40e-12]
       }
     }
     set registers [registers_below $clock_net]
   } else {
     set registers {}
     foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+      if {[is_register $inst]} {
         lappend registers $inst
       }
     }
@@ -190,7 +223,7 @@ proc clock_balance::branches {clock_net level} {
     dict lappend groups [[$iterm getNet] getName] $iterm
   }
   dict for {net iterms} $groups {
-    lappend branches [list $iterms [lmap iterm $iterms {name_of [$iterm getInst]}]]
+    lappend branches [list $iterms [lmap iterm $iterms {name_of [$iterm getInst]}] 0.0]
   }
   return $branches
 }
@@ -203,23 +236,36 @@ proc clock_balance::run {clock clock_net level passes {target {}}} {
 
   # A gate's branch is placed by its latest register and a leaf by its mean,
   # so that the leaves then only need delaying. The target is the 98th
-  # percentile of the branches, so that a few late ones don't set it. Late
-  # clock gates are moved instead, but only while they have no delay buffers,
-  # which a move would leave without a load.
+  # percentile of the registers' branches, so that a few late ones don't set
+  # it. Late clock gates and macros are moved to an earlier net instead, at
+  # most twice, and only while they have no delay chain, which a move would
+  # leave without a load. The wire to the new net can make a branch late
+  # again, which the second move mends.
   # A leaf's last buffer drives all its registers, so a leaf starts slower.
   set delay [expr {$level eq "gates" ? 17e-12 : 25e-12}]
-  set delayed {}
   set candidates {}
   set previous {}
+  set delayed {}
+  set moved_count {}
+  for {set index 0} {$index < [llength $branches]} {incr index} {
+    dict set moved_count $index 0
+  }
   for {set pass 0} {$pass < $passes} {incr pass} {
     set arrivals [register_arrivals $clock]
     set positions {}
+    set registered {}
     foreach branch $branches {
-      set values [lmap name [lindex $branch 1] {dict get $arrivals $name}]
+      lassign $branch iterms names
+      if {![llength $names]} {
+        lappend positions [pin_arrival [pin_name [lindex $iterms 0]]]
+        continue
+      }
+      set values [lmap name $names {dict get $arrivals $name}]
       lappend positions [expr {$level eq "gates" ? [tcl::mathfunc::max {*}$values] : [mean $values]}]
+      lappend registered [lindex $positions end]
     }
     if {![llength $target]} {
-      set sorted [lsort -real $positions]
+      set sorted [lsort -real $registered]
       set target [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
     }
     if {![llength $candidates]} {
@@ -238,35 +284,42 @@ proc clock_balance::run {clock clock_net level passes {target {}}} {
 
     set previous {}
     set added 0
-    set moved 0
+    set moves {}
     set spread {}
     set index 0
     foreach branch $branches position $positions {
-      lassign $branch iterms
-      lappend spread [expr {$position - $target}]
-      set early [expr {$target - $position}]
+      lassign $branch iterms names offset
+      lappend spread [expr {$position - $target - $offset}]
+      set early [expr {$target + $offset - $position}]
       if {$early > 0.7 * $delay} {
         set buffers [expr {max(1, int($early / $delay + ($pass ? 0.3 : 0.0)))}]
         delay_pins $iterms $buffers
-        dict set delayed $index 1
         dict set previous $index [list $position $buffers]
+        dict set delayed $index 1
         incr added $buffers
-      } elseif {$level eq "gates" && $early < -10e-12 && [llength $iterms] == 1 && ![dict exists $delayed $index]} {
+      } elseif {$level eq "gates" && $early < -10e-12 && [llength $iterms] == 1 && ![dict exists $delayed $index]
+                && [dict get $moved_count $index] < 2} {
         set iterm [lindex $iterms 0]
-        set inst [$iterm getInst]
-        set arrival [pin_arrival [$inst getName]/CLK]
+        set box [$iterm getBBox]
+        set arrival [pin_arrival [pin_name $iterm]]
         set best {}
         if {[llength $arrival]} {
-          set best [earlier_net $candidates {*}[$inst getLocation] [expr {$arrival + $early}] $reach]
+          set best [earlier_net $candidates [$box xMin] [$box yMin] [expr {$arrival + $early}] $reach]
         }
         if {[llength $best]} {
-          $iterm disconnect
-          $iterm connect [lindex $best 0]
-          incr moved
+          lappend moves $iterm [lindex $best 0]
+          dict incr moved_count $index
         }
       }
       incr index
     }
+
+    # moves after the chains, since insert_buffer after a connection stops
+    # with EST-0104 until the parasitics are estimated again
+    foreach {iterm net} $moves {
+      connect $iterm $net
+    }
+    set moved [expr {[llength $moves] / 2}]
     puts [format "clock balance: $level pass %d, target %.1f ps, buffer %.1f ps, branches %+.1f to %+.1f ps, %d buffers added, %d moved" \
       $pass [expr {$target * 1e12}] [expr {$delay * 1e12}] [expr {[tcl::mathfunc::min {*}$spread] * 1e12}] \
       [expr {[tcl::mathfunc::max {*}$spread] * 1e12}] $added $moved]

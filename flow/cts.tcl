@@ -29,41 +29,24 @@ clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets 
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 detailed_placement
 
-# branch balance
+# macros on the register tree
+# Each macro's clock pin goes on the ungated tree net whose driver is nearest,
+# and is then balanced with the clock gates. A gated net is never used, since
+# it would stop the macro's clock.
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
+estimate_parasitics -placement
+set candidates [clock_balance::candidates $clock_net]
+foreach inst $macros {
+  set box [[$inst findITerm clk] getBBox]
+  clock_balance::connect [$inst findITerm clk] [clock_balance::nearest_net $candidates [$box xMin] [$box yMin]]
+}
+
+# branch balance
 set target [clock_balance::run core_clk $clock_net gates 4]
 clock_balance::run core_clk $clock_net leaves 3 $target
 detailed_placement
 write_db $::env(FLOW_BUILD)/balanced.odb
-
-# macros on the register tree
-# Each macro goes on the ungated tree net nearest its clock pin that arrives
-# latest but no later than 40 ps ahead of the registers at the slow corner,
-# and delay buffers make up the rest. The early clock takes some of the 50 ps
-# hold of the macro inputs off the data paths, where the write and address
-# paths have room. A gated net is never used, since it would stop the macro's
-# clock.
-estimate_parasitics -placement
-set macro_target [expr {$target - 40e-12}]
-set candidates [clock_balance::candidates $clock_net]
-set reach [expr {40 * [$block getDbUnitsPerMicron]}]
-foreach inst $macros {
-  set box [[$inst findITerm clk] getBBox]
-  lassign [clock_balance::earlier_net $candidates [$box xMin] [$box yMin] $macro_target $reach] net arrival
-  if {$net eq ""} {
-    set arrivals [lsort -real [lmap candidate $candidates {lindex $candidate 2}]]
-    error "cts: no tree net near [$inst getName] arrives before [expr {$macro_target * 1e12}] ps,\
-      [llength $candidates] candidates from [lindex $arrivals 0] to [lindex $arrivals end]"
-  }
-  set pin [$inst findITerm clk]
-  $pin connect $net
-  set buffers [expr {int(($macro_target - $arrival) / 15e-12)}]
-  clock_balance::delay_pins [list $pin] $buffers
-  puts [format "cts: %s on %s at %.1f ps, %d delay buffers, for %.1f ps" [$inst getName] [$net getName] \
-    [expr {$arrival * 1e12}] $buffers [expr {$macro_target * 1e12}]]
-}
-detailed_placement
 
 # Port budgets count from the registers' mean arrival once the tree is built,
 # so the SDC is read again.
