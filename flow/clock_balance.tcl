@@ -272,13 +272,15 @@ proc clock_balance::run {clock clock_net level passes {target {}}} {
       set candidates [candidates $clock_net]
     }
 
-    # delay of one buffer, from the branches delayed in the last pass
+    # Delay of one buffer, measured once on the first chains. A leaf's first
+    # buffer drives all its registers and is the slowest in its chain, so a
+    # later pass rather delays too little than too much.
     set steps {}
     foreach index [dict keys $previous] {
       lassign [dict get $previous $index] before buffers
       lappend steps [expr {([lindex $positions $index] - $before) / $buffers}]
     }
-    if {[llength $steps] >= 10} {
+    if {$pass == 1 && [llength $steps] >= 10} {
       set delay [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
     }
 
