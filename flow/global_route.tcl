@@ -32,7 +32,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 8 -verbose
+# One scan input stayed at -17 ps through 1,100 iterations of the resizer in
+# run 6, while the rest converged in about 700, so the hold repair here is
+# capped and the rest is left to the routed database.
+repair_timing -hold -hold_margin 8 -max_iterations 800 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
