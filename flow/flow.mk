@@ -46,7 +46,7 @@ $(FLOW_OUT)/scan.stamp: $(FLOW_OUT)/place.stamp $(addprefix $(FLOW_ROOT)/flow/,s
 	$(flow_hash)
 $(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/scan.stamp $(addprefix $(FLOW_ROOT)/flow/,cts.tcl clock_balance.tcl corners.tcl clock_report.tcl) FORCE
 	$(flow_hash)
-$(FLOW_OUT)/groute.stamp: $(FLOW_OUT)/cts.stamp $(FLOW_ROOT)/flow/global_route.tcl FORCE
+$(FLOW_OUT)/groute.stamp: $(FLOW_OUT)/cts.stamp $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl scan_hold.tcl) FORCE
 	$(flow_hash)
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/groute.stamp $(FLOW_ROOT)/flow/route.tcl FORCE
 	$(flow_hash)

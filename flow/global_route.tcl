@@ -32,10 +32,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-# One scan input stayed at -17 ps through 1,100 iterations of the resizer in
-# run 6, while the rest converged in about 700, so the hold repair here is
-# capped and the rest is left to the routed database.
-repair_timing -hold -hold_margin 8 -max_iterations 800 -verbose
+# Scan links are mended in bulk. The resizer's own hold repair is left out
+# here: in runs 6 and 7 it stopped improving at single scan inputs and went
+# on for over 1,700 iterations, with or without an iteration cap.
+source [file join [file dirname [info script]] scan_hold.tcl]
+scan_hold -global_routing scan_hold_groute 8
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt

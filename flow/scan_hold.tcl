@@ -1,0 +1,27 @@
+# Scan-link hold on the global routes, in bulk as after the tree: a chain of
+# BUFx2 ahead of each failing SI pin, one buffer for each 10 ps of the miss
+# and margin. The resizer stopped improving at single scan inputs here.
+proc scan_hold {parasitics prefix margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set total 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics $parasitics
+    set added 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [$path_end pin]
+      if {![string match */SI [get_full_name $pin]]} continue
+      set count [expr {int(ceil(($margin * 1e-12 - [$path_end slack]) / 10e-12))}]
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+      for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+          -location $location -buffer_name ${prefix}_$total -net_name ${prefix}_net_$total
+        incr total
+        incr added
+      }
+    }
+    puts "$prefix: pass $pass, $added buffers"
+    if {!$added} break
+  }
+  return $total
+}
