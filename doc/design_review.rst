@@ -148,10 +148,16 @@ Findings
      - Shift-mode sign-off could time no gated flop. With ``scan_enable`` held
        at 1, OpenSTA passes no clock through the clock gates, so no scan
        link would get a hold check in either sign-off mode.
-     - medium
-     - See the note on R12 below.
+     - none
+     - The case does not hold at sign-off. The sign-off timer reads the ICG
+       cell with a Liberty view whose clock arc is not conditioned on the
+       enables, so a gate held at 1 by ``scan_enable`` passes the clock. In
+       the early sign-off run of the placed database every one of the 13,416
+       flip-flops is a clock sink of ``scan_clk`` in ``shift``, and the scan
+       inputs get setup and hold checks. The flow's own SDC leaves
+       ``scan_enable`` free, so the flow repairs the same paths.
      - Sign-off timing in ``shift`` at the fast corner on the routed
-       database.
+       database, whose hold paths end at the scan inputs.
    * - R13
      - Beats of a request from before a reset could fill a miss opened after
        it. The hub has read the old code of X, the block alone is reset, and

@@ -185,34 +185,34 @@ on M4 to M7.
 The tree builder balances the gated branches only coarsely. On run 4 the mean
 arrival of the registers behind one gate ranged from 363 to 512 ps at the slow
 corner, while the registers behind any one gate were mostly within 10 ps of
-each other. The branches are therefore balanced after the tree is built, in
-two levels, from the arrivals measured at the slow corner with the tree's
-estimated parasitics:
+each other. The branches are therefore balanced after the tree is built, from
+the arrivals measured at the slow corner with the tree's estimated parasitics.
+First each macro's clock pin is connected to the net of the ungated tree whose
+driver is nearest the pin. A net behind a clock gate is never used, since it
+would stop the macro's clock. The balance then runs in two levels:
 
-1. Gates. A branch is a clock gate with the registers below it, or the
-   registers of one net of the ungated part of the tree. The target is the
-   98th percentile of the branch means. A branch that is early by more than
-   0.7 of a buffer delay gets a chain of ``BUFx2`` (LVT) right ahead of its
-   clock gate, one buffer per buffer delay. A branch more than 10 ps late,
-   with no chain yet, is moved to the latest net of the ungated tree within
-   40 um that arrives early enough. The buffer delay starts at 15 ps and is
-   then taken from the change that the last pass measured.
-2. Leaves. Every net that drives register clock pins is a branch, with the
-   same target and the same rule for early branches. Nothing is moved at
-   this level.
+1. Gates. A branch is a clock gate with the registers below it, the
+   registers of one net of the ungated tree, or a macro. A branch's position
+   is the arrival of its latest register, or of the macro's clock pin. The
+   target is the 98th percentile of the registers' branches, and a macro's
+   target is 40 ps earlier, which takes part of its 50 ps input hold off the
+   data paths, where the address and write paths have ample setup slack. A
+   branch that is early by more than 0.7 of a buffer delay gets a chain of
+   ``BUFx2`` (LVT) right ahead of its clock pin, one buffer per buffer delay.
+   A gate or macro more than 10 ps late, with no chain, is moved to the
+   latest net of the ungated tree within 40 um that arrives early enough, at
+   most twice, since the wire to the new net can make it late again.
+2. Leaves. Every net that drives register clock pins is a branch, placed by
+   the mean arrival of its registers, with the same target. Early leaves get
+   a chain ahead of their registers. Nothing is moved at this level.
 
-A chain ahead of a gate delays every register below it by the same amount, and
-its buffers sit next to the gate, so the chains add little wire. The chains
-lie outside the common path of any two registers in different branches, so
-their delay counts into the 5% timing derate. At 15 to 20 ps a buffer this is
-about 1 ps for each buffer.
-
-Each macro's clock pin is then connected to the net of the ungated tree within
-40 um of the pin that arrives latest, but no later than 40 ps ahead of the
-target, and delay buffers make up the rest. The early clock takes part of the
-macros' 50 ps input hold off the data paths, where the address and write paths
-have ample setup slack. A net behind a clock gate is never used, since it
-would stop the macro's clock.
+The buffer delay starts at 17 ps for gates and 25 ps for leaves, whose last
+buffer drives all their registers. It is measured once, on the chains of the
+first pass, and the first pass rounds the number of buffers down, so that the
+balance rather delays too little than too much. A chain lies outside the
+common path of two registers in different branches, so its delay counts into
+the 5% timing derate, about 1 ps for each buffer, and lengthens the scan
+links' hold requirement by as much.
 
 Once the tree is built, ``clock_tree_built`` is set and the flow SDC is read
 again, so that the port budgets count from the registers' mean arrival. Setup
@@ -232,9 +232,9 @@ Port registers are the first registers behind every input except ``clk`` and
 
 The plan's trunk along the south band, with a branch up each channel and
 column, is not built as such. The tree builder's top tree starts at the same
-root, and the balance above reaches the register arrivals that the trunk was
-meant to give. Building the trunk by hand would still leave the gated branches
-to be balanced by the same two levels.
+root at the south centre and reaches the clock gates by its own clustering.
+A hand-built trunk would still leave the gated branches to the balance above,
+which sets the skew.
 
 Routing and fill
 ----------------
@@ -251,9 +251,14 @@ reduction is therefore 30% on M2, where pin access needs room, 25% on M3 and
 
 The router is run without leave to keep congestion, so the stage stops on any
 overflow. Timing is then repaired on the global routes' parasitics: electrical
-limits first, then setup and hold (8 ps margin), each followed by legalisation
-and an incremental global route. Antennas are repaired on the global routes.
-The stage saves ``groute.odb`` and the routing guides.
+limits first, then setup, each followed by legalisation and an incremental
+global route. Scan links that miss hold by less than 8 ps of margin get the
+same bulk chains of ``BUFx2`` as after the tree. The resizer's own hold
+repair is not run here. In run 7 it stopped improving at single scan inputs
+of the slices' output registers and went on for over 1,700 iterations, with
+or without an iteration cap, so functional hold is repaired only in the tree
+stage. Antennas are repaired on the global routes. The stage saves
+``groute.odb`` and the routing guides.
 
 Detailed routing reads ``groute.odb``, checks antennas again and repairs them
 with a second detailed route where needed.
@@ -295,12 +300,16 @@ pdn           ``pdn.tcl``                                     ``pdn.odb``
 global        ``global_place.tcl``                            ``global.odb``
 place         ``place.tcl``, then ``report.tcl``              ``placed.odb``
 scan          ``scan.tcl``, ``scan_trace.tcl``                ``scan.odb``, ``scan_chains.txt``
-cts           ``cts.tcl``, ``clock_report.tcl``               ``cts.odb``
+cts           ``cts.tcl``, ``clock_balance.tcl``,             ``balanced.odb``, ``cts.odb``
+              ``clock_report.tcl``
+groute        ``global_route.tcl``                            ``groute.odb``, ``groute.guide``
 route         ``route.tcl``                                   ``final.odb``, ``final.def``,
                                                               ``final.v``
 gds           ORFS's KLayout merge                            ``final.gds``
 handoff       ``handoff.tcl``, ``handoff_timing.tcl``         ``handoff/``
 signoff-run   the flow to ``gds``, then ``signoff run``       ``build/signoff/full``
+signoff       ``gds``, ``handoff``, ``signoff-run``,          all of the above
+              ``checks``, ``check-floorplan``
 flow-ci       ``report.tcl``, ``check_floorplan.tcl``         on ``global.odb``
 ============  ==============================================  ==============================
 

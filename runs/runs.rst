@@ -5,8 +5,12 @@ Each row is a run that decided something. Slack is in picoseconds, for the
 flow's SDC at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of
 setup uncertainty, clocks ideal until the clock tree exists, and hold at the
 fast corner. Area is the standard-cell area, macros excluded, from synthesis
-for runs 1 and 2 and after the tree for run 3. A dash means that the
-stage was not reached or the figure was not taken.
+for runs 1 and 2 and after the tree for runs 3 and 6. A dash means that the
+stage was not reached or the figure was not taken. Runs 5 and 6 are trials on
+run 4's databases: run 5 is run 4's tree routed globally with the new layer
+capacities (slack on the global routes before repair), and run 6 is the
+balanced tree of commit ``e9f237e`` routed globally, with setup after the
+repair on the global routes and hold before the hold repair.
 
 =====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
 Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC    Area um2  Record
@@ -15,6 +19,9 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 2      bdca97c        placement            +4.7    0        --      0         --     6,537     r02_trial_placement.rst
 3      bdca97c        global route         -15.3   -29.7    -2.2    0         --     9,060     r05_trial_clock_tree.rst
 4      c97ea3d        clock tree           -15.6   -31.2    -2.1    --        --     --        r05_trial_clock_tree.rst
+5      c97ea3d        global route         -53.7   --       -48.4   41        --     --        r06_branch_balance.rst
+6      c97ea3d        global route         +0.2    --       -17.3   0         --     9,108     r06_branch_balance.rst
+7      c97ea3d        see record           --      --       --      0         --     --        r07_first_full_pass.rst
 =====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
 
 Runs of the function checks:

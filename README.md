@@ -18,46 +18,53 @@ logic fills the four channels between them.
 
 ## Targets and results
 
-The function figures and run 4 come from RTL commit `c97ea3d`, runs 2 and 3
-from RTL commit `bdca97c`, whose RTL differs from `c97ea3d` only in the reset
-term of the fill unit's L2 request output. The runs are described
-in runs/. This is a flat block, so flat timing is its sign-off timing.
+The function figures come from run F4 and the CI dry run of commit `6fba1c3`,
+the layout figures from run 7 (`make signoff` on a clean clone, RTL `c97ea3d`,
+flow commits `821da90` to `6fba1c3`) unless the Run column names a trial run.
+The runs are described in runs/. This is a flat block, so flat timing is its
+sign-off timing. Flow figures are the flow's own, with the flow SDC
+(`scan_enable` free) and estimated parasitics, not sign-off figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | >= 4,000 fetches per 1,000 cycles | 4,000 | F4 |
-| Latency, uncontended, request pin to response pin | <= 7 cycles | 6 | F4 |
+| Throughput, workload run | >= 4,000 fetches per 1,000 cycles | 4,000 | F4, CI |
+| Latency, uncontended, request pin to response pin | <= 7 cycles | 6 | F4, CI |
 | Line and branch coverage | 90% | 100%, 100% | F4 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | F4 |
 | Control outputs known after reset (four-state) | 0 unknown | 0 | project check |
 | Cells after synthesis | about 50,000 planned | 36,863 | run 2 |
 | `LINES_PER_SLICE` | 32 or 64, nearest 50,000 cells | 64 | r00 |
 | Setup, `func`, SS, placed, ideal clock | WNS >= -47 ps at placement | +4.7 ps, TNS 0 | run 2 |
-| Global route overflow, placed database | 0 | 0 | run 2 |
-| Utilisation of the macro-free core | 50% | 47.4% after placement | run 2 |
-| Aspect ratio, west to east | about 1.5:1 | 1.500 (204.12 x 136.08 um core) | run 2 |
+| Utilisation of the macro-free core | 50% | 49.96% planned; 54.9% after the tree (hold and delay buffers, missed) | run 7 |
+| Aspect ratio, west to east | about 1.5:1 | 1.500 (204.066 x 136.080 um core) | run 7 |
+| A0 die area | fixed at RTL freeze | 29,257.4 um2 (208.386 x 140.400 um) | run 7 |
 | SLVT share | <= 32% of cells | 15.3% synthesis, 9.2% placed | run 2, project check |
 | Scan chains, balanced, shift simulation | 8 chains within one flop | 8 chains of 1,677 flops, 8 of 8 pass | run 3, project check |
-| Clock skew, SS and FF | 40 ps | 154.5 ps, 79.8 ps (missed) | run 4 |
-| Port registers about the mean arrival, SS | within 30 ps | -68.9 to +21.3 ps (missed) | run 4 |
+| Clock skew, SS and FF (flow estimate after the tree) | 40 ps | 48.6 ps, 30.2 ps | run 7 |
+| Port registers about the mean arrival, SS and FF | within 30 ps | -15.2 to +22.6 ps, -12.5 to +13.5 ps | run 7 |
+| Clock skew on the global routes, SS and FF | 40 ps | 73.7 ps, 58.9 ps (missed) | run 7 |
+| Global route overflow | 0 | 0 | run 7 |
+| Setup on the global routes after repair, flow SDC, SS | >= 0 | +0.17 ps | run 7 (first start) |
 | Setup and hold, `func` and `shift`, SS and FF, routed | >= 0 | not yet measured | -- |
 | Static IR drop | <= 3% per rail | not yet measured | -- |
 | DRC, LVS | clean | not yet measured | -- |
 
 ## Status
 
+RTL freeze: the RTL is frozen at commit `c97ea3d` (rtl/ unchanged since), and
+the A0 outline is fixed at a core of 204.066 x 136.080 um and a die of
+208.386 x 140.400 um, **29,257.4 um2** (doc/specification.rst, Floorplan). A
+later RTL change needs a reason from a report, a review or a failing test.
+
 Closed: the specification, the interface specification and the design review
 table (doc/), the protocol model check (`make model`), the reference model and
-the testbench, the full RTL at `LINES_PER_SLICE` = 64, the constraints of both
-modes, the flow through placement with placed timing met at the slow corner
-with ideal clocks, and the project's four-state, SLVT and scan-shift checks.
+the testbench with the directed cases of the second plan review (R10 to R13),
+the full RTL at `LINES_PER_SLICE` = 64, the constraints of both modes, scan
+stitching, the clock tree with its branch balance, global routing without
+overflow, the project's four-state, SLVT and scan-shift checks, and the
+`make signoff` target.
 
-Open: the clock tree (run 4 has 154.5 ps of skew against 40 ps, and timing
-collapsed on the global routes of run 3), detailed routing, GDS, the hand-off
-views and a complete sign-off run, RTL freeze and the A0 outline, and then B0.
-The flow stages from scan to GDS and the `signoff-run` target exist, but
-detailed routing, GDS, hand-off and `signoff-run` have not completed a run. The design is not signed off. One mutant survives
-because no test at the ports can reach it (runs/r04_reset_fault.rst).
+Open: see the sign-off section below. The design is not signed off.
 
 ## Tools
 
