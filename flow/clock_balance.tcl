@@ -45,9 +45,11 @@ proc clock_balance::output_net {inst} {
   return NULL
 }
 
-# registers below a net, through tree buffers but not through clock gates
-proc clock_balance::registers_below {net} {
+# the registers and the tree nets below a net, through tree buffers but not
+# through clock gates
+proc clock_balance::walk {net} {
   set registers {}
+  set tree {}
   set nets [list $net]
   while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -55,32 +57,24 @@ proc clock_balance::registers_below {net} {
     foreach iterm [loads $net] {
       set inst [$iterm getInst]
       if {[is_tree_cell $inst]} {
-        lappend nets [output_net $inst]
+        set output [output_net $inst]
+        if {$output eq "NULL"} continue
+        lappend nets $output
+        lappend tree [list $output $inst]
       } elseif {[is_register $inst]} {
         lappend registers $inst
       }
     }
   }
-  return $registers
+  return [list $registers $tree]
 }
 
-# tree nets from the clock port down to the gates, with a driver location
+proc clock_balance::registers_below {net} {
+  return [lindex [walk $net] 0]
+}
+
 proc clock_balance::trunk_nets {clock_net} {
-  set found {}
-  set nets [list $clock_net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [loads $net] {
-      set inst [$iterm getInst]
-      if {![is_tree_cell $inst]} continue
-      set output [output_net $inst]
-      if {$output eq "NULL"} continue
-      lappend nets $output
-      lappend found [list $output $inst]
-    }
-  }
-  return $found
+  return [lindex [walk $clock_net] 1]
 }
 
 # slow-corner arrival at a pin, or nothing where no clock arrives. The

@@ -1,6 +1,9 @@
-# Scan-link hold on the global routes, in bulk as after the tree: a chain of
-# BUFx2 ahead of each failing SI pin, one buffer for each 10 ps of the miss
-# and margin. The resizer stopped improving at single scan inputs here.
+# Most hold misses after the tree are on scan links, where a flop's QN drives
+# the next flop's SI with little wire between. They are mended in bulk with a
+# chain of BUFx2 ahead of each such SI pin, one buffer for each 10 ps of the
+# miss and margin at the fast corner, which the resizer would do one endpoint
+# at a time. On the global routes the resizer also stopped improving at
+# single scan inputs.
 proc scan_hold {parasitics prefix margin} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set total 0

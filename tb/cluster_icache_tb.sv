@@ -1476,6 +1476,14 @@ module cluster_icache_tb;
       $display("failed: %s (%0d errors)", name, errors - errors_before);
   endfunction
 
+  // a slow hub and a fresh reset for each case
+  task automatic case_start(output int errors_before);
+    errors_before = errors;
+    l2_setup(100, 4, 8, 2, 1'b0);
+    apply_reset(2);
+    run(3);
+  endtask
+
   function automatic string cycle_offset(string base, int offset);
     return $sformatf("%s %s %0d", base, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
   endfunction
@@ -1511,10 +1519,7 @@ module cluster_icache_tb;
     line_t refused;
 
     name = "victim way held by an open miss";
-    errors_before = errors;
-    l2_setup(100, 4, 8, 2, 1'b0);
-    apply_reset(2);
-    run(3);
+    case_start(errors_before);
     set = 11;
     if (model.victim[0][set] != 2'd0)
       report($sformatf("%s: pointer of slice 0 set %0d at way %0d after reset", name, set, model.victim[0][set]));
@@ -1559,10 +1564,7 @@ module cluster_icache_tb;
     line_t line;
 
     name = "slice-enable change during a miss";
-    errors_before = errors;
-    l2_setup(100, 4, 8, 2, 1'b0);
-    apply_reset(2);
-    run(3);
+    case_start(errors_before);
 
     // X opens port 0's register in slice 1 while slice 0 is off
     send_packet(packet_data(4'b1110, 1, 0, 0, 0, 0));
@@ -1681,10 +1683,7 @@ module cluster_icache_tb;
     bit hit;
 
     name = "slice queue full after an enable change";
-    errors_before = errors;
-    l2_setup(100, 4, 8, 2, 1'b0);
-    apply_reset(2);
-    run(3);
+    case_start(errors_before);
     set = 6;
     for (int port = 0; port < PORTS; port++) begin
       lines[port] = make_line(32'h1500 + port, set, 0);

@@ -9,12 +9,13 @@ the L2 channel sit around the slices. The block is one flat ASAP7 level with
 one clock at 943 ps (1.06 GHz), built with OpenROAD-flow-scripts synthesis and
 the project's own Tcl stages.
 
-![cluster_icache after the clock tree, run 4](runs/layout.png)
+![cluster_icache after the clock tree, run 7](runs/layout.png)
 
-The picture is the database of run 4 after scan stitching and the clock tree,
-made by `make picture` (scripts/layout_picture.sh). The five light blocks are
-the eight macros, whose backs touch between neighbouring slices, and the slice
-logic fills the four channels between them.
+The picture is the database of run 7 after scan stitching, the clock tree and
+its branch balance, made by `make picture` (scripts/layout_picture.sh). The
+five light blocks are the eight macros, whose backs touch between
+neighbouring slices, and the slice logic fills the four channels between
+them.
 
 ## Targets and results
 
@@ -66,6 +67,40 @@ overflow, the project's four-state, SLVT and scan-shift checks, and the
 
 Open: see the sign-off section below. The design is not signed off.
 
+## Sign-off
+
+The sign-off is the machine's `signoff` command, configured in
+signoff/cluster_icache.toml with the specification's limits in
+signoff/cluster_icache.limits.toml. Only SIGNOFF PASS is signed off. No
+complete sign-off run of a routed A0 exists yet, so signoff/pending does not
+exist either: every check after the function group is open until one has run.
+
+Run 7, the first `make signoff` from a clean clone, reached detailed routing
+only. Its open items, by class:
+
+- Clock tree: the skew after the tree is 48.6 ps at SS against 40 ps, and on
+  the global routes 73.7 ps at SS and 58.9 ps at FF, with port registers up to
+  +48.8 ps from the mean at SS against 30 ps. One leaf of slice 0's output
+  register sits behind a long clock wire (214 ps of slew) and sets the latest
+  arrival. The plan's trunk along the south band is not built as such
+  (doc/physical.rst, Clock tree).
+- Hold: the resizer's hold repair on the global routes did not converge at
+  single scan inputs, and the bulk step that replaced it was still inserting
+  buffers, far more slowly on global-route parasitics, when the run was
+  stopped. Functional hold is repaired only after the tree.
+- Utilisation: 54.9% of the macro-free core after the tree, against the 50%
+  that the outline was sized for, from about 6,800 hold and delay buffers.
+- Not yet run on a routed database: detailed routing, antenna repair after
+  routing, fill, GDS, hand-off views, the complete `signoff run` (timing in
+  `func` and `shift` at SS and FF, layout, power, IR, DRC, LVS, gate-level
+  simulation, equivalence), the skew and scan-shift checks on the routed
+  database, and B0.
+- Weaknesses: the power feed points in signoff/cluster_icache.toml are typed
+  for the A0 outline; check_floorplan prints its own table rather than
+  sign-off figures; the scan check does not compare flop order with the chain
+  file; the fakeram has no layout on this machine, so the macros are empty
+  cells in any GDS.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off.
@@ -81,10 +116,12 @@ from Debian's packages.
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the flow through global placement with its checks, and the early sign-off run |
 | `make bench` | `signoff run` of lock, design and bench |
 | `make model` | the protocol models in rumur (outside CI) |
-| `make synth`, `floorplan`, `pdn`, `global`, `place` | the flow stages, each saving a database in build/flow |
+| `make synth`, `floorplan`, `pdn`, `global`, `place`, `scan`, `cts`, `groute`, `route`, `gds` | the flow stages, each saving a database in build/flow |
+| `make handoff` | abstract LEF, parasitics, SDC, a Liberty timing model for each corner, netlist, DEF and GDS in build/flow/handoff |
+| `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, `signoff run` of every check (build/signoff/full), the project's checks and the floorplan check |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make checks` | the project's own checks: four-state reset, SLVT share, scan shift, skew |
-| `make picture` | the layout picture, from the database after the clock tree |
+| `make picture` | the layout picture, from a database (`PICTURE_DB`, default the routed one) |
 
 build/ may be a link to a folder elsewhere. Every result is rebuilt from the
 committed files.
