@@ -45,11 +45,9 @@ proc clock_balance::output_net {inst} {
   return NULL
 }
 
-# the registers and the tree nets below a net, through tree buffers but not
-# through clock gates
-proc clock_balance::walk {net} {
+# registers below a net, through tree buffers but not through clock gates
+proc clock_balance::registers_below {net} {
   set registers {}
-  set tree {}
   set nets [list $net]
   while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -57,24 +55,32 @@ proc clock_balance::walk {net} {
     foreach iterm [loads $net] {
       set inst [$iterm getInst]
       if {[is_tree_cell $inst]} {
-        set output [output_net $inst]
-        if {$output eq "NULL"} continue
-        lappend nets $output
-        lappend tree [list $output $inst]
+        lappend nets [output_net $inst]
       } elseif {[is_register $inst]} {
         lappend registers $inst
       }
     }
   }
-  return [list $registers $tree]
+  return $registers
 }
 
-proc clock_balance::registers_below {net} {
-  return [lindex [walk $net] 0]
-}
-
+# tree nets from the clock port down to the gates, with a driver location
 proc clock_balance::trunk_nets {clock_net} {
-  return [lindex [walk $clock_net] 1]
+  set found {}
+  set nets [list $clock_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {![is_tree_cell $inst]} continue
+      set output [output_net $inst]
+      if {$output eq "NULL"} continue
+      lappend nets $output
+      lappend found [list $output $inst]
+    }
+  }
+  return $found
 }
 
 # slow-corner arrival at a pin, or nothing where no clock arrives. The

@@ -15,8 +15,7 @@ set_global_routing_layer_adjustment M4-M7 0.10
 
 # global route
 # Without -allow_congestion the router stops on any overflow that it can't
-# clear, so the stage fails there.
-pin_access
+# clear, so the stage fails there. The router finds the pin access itself.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -32,14 +31,18 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+
 # Scan links are mended in bulk. The resizer's own hold repair is left out
 # here: in runs 6 and 7 it stopped improving at single scan inputs and went
 # on for over 1,700 iterations, with or without an iteration cap.
 source [file join [file dirname [info script]] scan_hold.tcl]
-scan_hold -global_routing scan_hold_groute 8
+scan_hold -global_routing scan_hold_groute 8 1
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_scan_hold.rpt
 
 # antennas
 if {[check_antennas -report_file $::env(REPORTS_DIR)/antenna_global.rpt]} {

@@ -4,16 +4,26 @@
 # miss and margin at the fast corner, which the resizer would do one endpoint
 # at a time. On the global routes the resizer also stopped improving at
 # single scan inputs.
-proc scan_hold {parasitics prefix margin} {
+#
+# The misses are found with the given parasitics and the buffers inserted on
+# placement parasitics, since on global-route parasitics every insert_buffer
+# updates the routes of the nets it changes, which took over 25 minutes for
+# one pass in run 7.
+proc scan_hold {parasitics prefix margin passes} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set total 0
-  for {set pass 0} {$pass < 3} {incr pass} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
     estimate_parasitics $parasitics
-    set added 0
+    set misses {}
     foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
       set pin [$path_end pin]
-      if {![string match */SI [get_full_name $pin]]} continue
-      set count [expr {int(ceil(($margin * 1e-12 - [$path_end slack]) / 10e-12))}]
+      if {[string match */SI [get_full_name $pin]]} {
+        lappend misses $pin [expr {int(ceil(($margin * 1e-12 - [$path_end slack]) / 10e-12))}]
+      }
+    }
+    estimate_parasitics -placement
+    set added 0
+    foreach {pin count} $misses {
       set inst [[sta::sta_to_db_pin $pin] getInst]
       set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
       for {set step 0} {$step < $count} {incr step} {
