@@ -41,9 +41,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Scan links are mended in bulk. The resizer's own hold repair is left out
 # here: in runs 6 and 7 it stopped improving at single scan inputs and went
 # on for over 1,700 iterations, with or without an iteration cap.
+# The incremental route starts ahead of the inserts: nets made before it are
+# unknown to the router, and legalisation then crashed in addDirtyNet.
 source [file join [file dirname [info script]] scan_hold.tcl]
-scan_hold -global_routing scan_hold_groute 8 1
 global_route -start_incremental
+scan_hold -global_routing scan_hold_groute 8 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_scan_hold.rpt
 
