@@ -3,11 +3,35 @@ Run 7: make signoff from a clean checkout
 
 Run 7 is the first run of ``make signoff``, on a clean clone of commit
 ``821da90`` (RTL ``c97ea3d``, frozen) with an empty build folder and
-``FLOW_CORES`` = 8. It stopped once: the hold repair on the global routes had
-not converged after 750 iterations (below), so the stage was stopped, the
-clone was brought to commit ``1b3f54d``, which caps that repair, and
-``make signoff`` was started again in the same folder. The stamps of
-synthesis to the clock tree were unchanged, so it resumed at global routing.
+``FLOW_CORES`` = 8. Synthesis to the end of the tree stage took about 40
+minutes. The run stopped four times in the global-route stage:
+
+1. The resizer's hold repair on the global routes had not converged after
+   750 iterations. The clone was brought to commit ``1b3f54d``, which caps
+   that repair at 800 iterations, and ``make signoff`` was started again in
+   the same folder. The stamps of synthesis to the tree stage were unchanged,
+   so it resumed at global routing.
+2. The cap did not stop the repair, which passed 1,700 iterations. Commit
+   ``6fba1c3`` replaced the resizer's hold repair in that stage by the bulk
+   scan-link step of the tree stage, with an 8 ps margin, and the run resumed
+   at global routing again.
+3. The bulk step ran for more than 25 minutes in its first pass on
+   global-route parasitics, where the same step after the tree takes about a
+   minute on placement parasitics. Each ``insert_buffer`` appears to update
+   the global-route parasitics of the nets it changes. Commit ``85ff247``
+   finds the misses on the global routes and inserts the buffers on
+   placement parasitics, and the run resumed at global routing once more.
+   That commit also dropped the ``pin_access`` command ahead of the global
+   route, and the router then spread the registers' arrivals over 108.7 ps
+   at SS and 95.9 ps at FF (worst hold -60.6 ps), against 73.7 and 58.9 ps
+   with it. Commit ``af75e41`` puts it back.
+4. With the new step the scan-link buffers (6,854) went in within a minute,
+   but legalisation then crashed (signal 11 in
+   ``grt::GlobalRouter::addDirtyNet``), since their nets were made before
+   ``global_route -start_incremental`` and were unknown to the router. Setup
+   after repair on that start's routes was -7.6 ps. Commit ``618b6cb`` starts
+   the incremental route ahead of the inserts, and the run resumed at global
+   routing a fifth time, with pin access.
 
 Synthesis, floorplan and placement
 ----------------------------------
@@ -38,10 +62,46 @@ Global routing
 --------------
 
 No overflow on any layer (M6, the only horizontal layer over the macros, at
-39.1% of its capacity). Setup was repaired on the global routes to +0.17 ps
-(flow SDC). The hold repair then stopped improving at one scan input,
-``u_slice0.out_data[235]$_DFF_P_/SI`` at -34.5 ps (-31.6 ps after the
-restart, at ``u_slice1.out_data[164]``), while the total fell by well under
-a picosecond an iteration. The capture clock of that input is the late leaf
-above; its setup slack is +747 ps, so the limit is not setup. The cause in
-the resizer was not found.
+39.1% of its capacity). On the global routes before repair the worst setup
+slack was -115.9 ps and the worst hold slack -38.0 ps, and the tree spread
+wider than its estimate::
+
+   clock core_clk slow: 13416 registers, mean latency 497.6 ps, 472.7 to 546.4 ps, skew 73.7 ps
+   clock core_clk slow: 2212 port registers, -22.2 to +48.8 ps from the mean
+   clock core_clk fast: 13416 registers, mean latency 289.1 ps, 271.6 to 330.5 ps, skew 58.9 ps
+   clock core_clk fast: 2212 port registers, -15.8 to +36.5 ps from the mean
+
+Setup was repaired on the global routes to +0.17 ps (flow SDC, both starts
+alike). The hold repair found 7,789 endpoints with hold misses and then
+stopped improving at one scan input, ``u_slice0.out_data[235]$_DFF_P_/SI``
+at -34.5 ps, while the total fell by well under a picosecond an iteration.
+The capture clock of that input is the late leaf above. Its setup slack is
++747 ps, so the limit is not setup. The cause in the resizer was not found.
+
+=======================================  ==============  ==============
+Figure                                   After the tree  Global routes
+=======================================  ==============  ==============
+skew, SS                                 48.6 ps         73.7 ps
+skew, FF                                 30.2 ps         58.9 ps
+port registers about the mean, SS        -15.2, +22.6    -22.2, +48.8
+port registers about the mean, FF        -12.5, +13.5    -15.8, +36.5
+setup WNS, flow SDC, SS                  -17.1 ps        -115.9 ps, +0.17 after repair
+hold WNS, FF                             -3.7 ps         -38.0 ps
+standard-cell area                       9,074 um2       --
+=======================================  ==============  ==============
+
+The setup misses after the tree are the test enables of clock gates, timed
+from the free ``scan_enable`` of the flow SDC.
+
+What failed or went unchecked
+-----------------------------
+
+Detailed routing, fill, GDS, the hand-off views, the complete sign-off run
+and the project's skew and scan-shift checks on a routed database did not
+run. The hold figures on the global routes rest on the flow's own
+parasitics. The growth of hold misses from the tree's estimate to the global
+routes (5,741 scan-link buffers after the tree, then 7,789 endpoints) points
+at the routed tree, whose skew grew by 25 ps at SS. The next run should
+repair long clock wires before the balance, balance on global-route
+parasitics, and insert the scan-link buffers on placement parasitics between
+``global_route -start_incremental`` and ``-end_incremental``.

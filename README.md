@@ -21,7 +21,8 @@ them.
 
 The function figures come from run F4 and the CI dry run of commit `6fba1c3`,
 the layout figures from run 7 (`make signoff` on a clean clone, RTL `c97ea3d`,
-flow commits `821da90` to `6fba1c3`) unless the Run column names a trial run.
+tree stage of commit `821da90`, global-route stage of commits `1b3f54d` and
+`6fba1c3`) unless the Run column names another run.
 The runs are described in runs/. This is a flat block, so flat timing is its
 sign-off timing. Flow figures are the flow's own, with the flow SDC
 (`scan_enable` free) and estimated parasitics, not sign-off figures.
@@ -41,11 +42,13 @@ sign-off timing. Flow figures are the flow's own, with the flow SDC
 | A0 die area | fixed at RTL freeze | 29,257.4 um2 (208.386 x 140.400 um) | run 7 |
 | SLVT share | <= 32% of cells | 15.3% synthesis, 9.2% placed | run 2, project check |
 | Scan chains, balanced, shift simulation | 8 chains within one flop | 8 chains of 1,677 flops, 8 of 8 pass | run 3, project check |
-| Clock skew, SS and FF (flow estimate after the tree) | 40 ps | 48.6 ps, 30.2 ps | run 7 |
+| Clock skew, SS and FF (flow estimate after the tree) | 40 ps | 48.6 ps (missed), 30.2 ps | run 7 |
 | Port registers about the mean arrival, SS and FF | within 30 ps | -15.2 to +22.6 ps, -12.5 to +13.5 ps | run 7 |
 | Clock skew on the global routes, SS and FF | 40 ps | 73.7 ps, 58.9 ps (missed) | run 7 |
+| Port registers about the mean on the global routes, SS and FF | within 30 ps | -22.2 to +48.8 ps, -15.8 to +36.5 ps (missed) | run 7 |
 | Global route overflow | 0 | 0 | run 7 |
-| Setup on the global routes after repair, flow SDC, SS | >= 0 | +0.17 ps | run 7 (first start) |
+| Setup on the global routes after repair, flow SDC, SS | >= 0 | +0.17 ps | run 7 |
+| Hold on the global routes before repair, flow SDC, FF | >= 0 | -38.0 ps, 7,789 endpoints (missed) | run 7 |
 | Setup and hold, `func` and `shift`, SS and FF, routed | >= 0 | not yet measured | -- |
 | Static IR drop | <= 3% per rail | not yet measured | -- |
 | DRC, LVS | clean | not yet measured | -- |
@@ -75,8 +78,8 @@ signoff/cluster_icache.limits.toml. Only SIGNOFF PASS is signed off. No
 complete sign-off run of a routed A0 exists yet, so signoff/pending does not
 exist either: every check after the function group is open until one has run.
 
-Run 7, the first `make signoff` from a clean clone, reached detailed routing
-only. Its open items, by class:
+Run 7, the first `make signoff` from a clean clone, was stopped in the
+global-route stage (runs/r07_first_full_pass.rst). Its open items, by class:
 
 - Clock tree: the skew after the tree is 48.6 ps at SS against 40 ps, and on
   the global routes 73.7 ps at SS and 58.9 ps at FF, with port registers up to
@@ -84,10 +87,11 @@ only. Its open items, by class:
   register sits behind a long clock wire (214 ps of slew) and sets the latest
   arrival. The plan's trunk along the south band is not built as such
   (doc/physical.rst, Clock tree).
-- Hold: the resizer's hold repair on the global routes did not converge at
-  single scan inputs, and the bulk step that replaced it was still inserting
-  buffers, far more slowly on global-route parasitics, when the run was
-  stopped. Functional hold is repaired only after the tree.
+- Hold: on the global routes 7,789 endpoints missed hold (worst -38.0 ps at
+  FF, flow parasitics). The resizer's hold repair did not converge at single
+  scan inputs, and the bulk step that replaced it was still inserting buffers,
+  far more slowly on global-route parasitics, when the run was stopped.
+  Functional hold is repaired only after the tree.
 - Utilisation: 54.9% of the macro-free core after the tree, against the 50%
   that the outline was sized for, from about 6,800 hold and delay buffers.
 - Not yet run on a routed database: detailed routing, antenna repair after
@@ -99,7 +103,10 @@ only. Its open items, by class:
   for the A0 outline; check_floorplan prints its own table rather than
   sign-off figures; the scan check does not compare flop order with the chain
   file; the fakeram has no layout on this machine, so the macros are empty
-  cells in any GDS.
+  cells in any GDS; the scan-link hold step is written both in flow/cts.tcl
+  and in flow/scan_hold.tcl, and flow/clock_balance.tcl walks the tree in two
+  procedures of the same shape. Both folds were made and taken back, so that
+  run 7 could resume with the tree stage it had run.
 
 ## Tools
 
