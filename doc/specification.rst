@@ -289,14 +289,14 @@ netlist has 7,509.7 um2 of cells with every flop counted as a scan flop. With
 8,260.7 um2, so at 50% the free area is 16,521 um2 and the core 27,757 um2.
 At 1.5:1, rounded up to whole sites and rows, the A0 outline is:
 
-==========================  =============================  ==============
-Quantity                    Size                           Area
-==========================  =============================  ==============
-Core                        204.066 x 136.080 um           27,769.3 um2
-Die (2.16 um margin)        208.386 x 140.400 um           29,257.4 um2
-Macro-free core                                            16,533.5 um2
-B0 strip off the north edge 7.29 um                        one eleventh
-==========================  =============================  ==============
+=============================  ========================  ==============
+Quantity                       Size                      Area
+=============================  ========================  ==============
+Core                           204.066 x 136.080 um      27,769.3 um2
+Die (2.16 um margin)           208.386 x 140.400 um      29,257.4 um2
+Macro-free core                                          16,533.5 um2
+B0 strip off the north edge    7.29 um                   one eleventh
+=============================  ========================  ==============
 
 The outline is fixed from RTL freeze on and no longer follows the netlist.
 

@@ -33,6 +33,10 @@ minutes. The run stopped four times in the global-route stage:
    the incremental route ahead of the inserts, and the run resumed at global
    routing a fifth time, with pin access.
 
+The fifth start completed the global-route stage in 27 minutes and wrote
+``groute.odb``. Detailed routing then started and was stopped with the
+session, so run 7 has no routed database, GDS or sign-off run.
+
 Synthesis, floorplan and placement
 ----------------------------------
 
@@ -71,24 +75,43 @@ wider than its estimate::
    clock core_clk fast: 13416 registers, mean latency 289.1 ps, 271.6 to 330.5 ps, skew 58.9 ps
    clock core_clk fast: 2212 port registers, -15.8 to +36.5 ps from the mean
 
-Setup was repaired on the global routes to +0.17 ps (flow SDC, both starts
-alike). The hold repair found 7,789 endpoints with hold misses and then
+Setup was repaired on the global routes to +0.17 ps (flow SDC, every start
+with pin access alike). The hold repair found 7,789 endpoints with hold misses and then
 stopped improving at one scan input, ``u_slice0.out_data[235]$_DFF_P_/SI``
 at -34.5 ps, while the total fell by well under a picosecond an iteration.
 The capture clock of that input is the late leaf above. Its setup slack is
 +747 ps, so the limit is not setup. The cause in the resizer was not found.
 
-=======================================  ==============  ==============
-Figure                                   After the tree  Global routes
-=======================================  ==============  ==============
-skew, SS                                 48.6 ps         73.7 ps
-skew, FF                                 30.2 ps         58.9 ps
-port registers about the mean, SS        -15.2, +22.6    -22.2, +48.8
-port registers about the mean, FF        -12.5, +13.5    -15.8, +36.5
-setup WNS, flow SDC, SS                  -17.1 ps        -115.9 ps, +0.17 after repair
-hold WNS, FF                             -3.7 ps         -38.0 ps
-standard-cell area                       9,074 um2       --
-=======================================  ==============  ==============
+In the fifth start the bulk step put 7,243 buffers on scan links, and the
+incremental routes that followed had no overflow. The stage's final report,
+on the global routes of ``groute.odb``::
+
+   worst slack max -44.46
+   tns max -130.96
+   worst slack min -32.21
+   tns min -2439.76
+   clock core_clk slow: 13416 registers, mean latency 492.4 ps, 465.0 to 554.7 ps, skew 89.7 ps
+   clock core_clk slow: 2212 port registers, -17.3 to +25.3 ps from the mean
+   clock core_clk fast: 13416 registers, mean latency 284.1 ps, 268.7 to 347.7 ps, skew 79.1 ps
+   clock core_clk fast: 2212 port registers, -12.9 to +22.6 ps from the mean
+   Design area 20845 um^2 75% utilization.
+
+=======================================  ==============  ==============  ==============
+Figure                                   After the tree  Global routes   End of stage
+=======================================  ==============  ==============  ==============
+skew, SS                                 48.6 ps         73.7 ps         89.7 ps
+skew, FF                                 30.2 ps         58.9 ps         79.1 ps
+port registers about the mean, SS        -15.2, +22.6    -22.2, +48.8    -17.3, +25.3
+port registers about the mean, FF        -12.5, +13.5    -15.8, +36.5    -12.9, +22.6
+setup WNS, flow SDC, SS                  -17.1 ps        -115.9 ps       -44.5 ps
+hold WNS, FF                             -3.7 ps         -38.0 ps        -32.2 ps
+standard-cell area                       9,074 um2       --              9,609 um2
+utilisation of the macro-free core       54.9%           --              58.1%
+=======================================  ==============  ==============  ==============
+
+Setup was +0.17 ps after its repair, and the scan-link buffers and their
+legalisation took it back to -44.5 ps. The remaining hold misses are those
+that are not on scan links, which this stage no longer repairs.
 
 The setup misses after the tree are the test enables of clock gates, timed
 from the free ``scan_enable`` of the flow SDC.

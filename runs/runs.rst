@@ -11,8 +11,8 @@ run 4's databases: run 5 is run 4's tree routed globally with the new layer
 capacities (slack on the global routes before repair), and run 6 is the
 balanced tree of commit ``e9f237e`` routed globally, with setup after the
 repair on the global routes and hold before the hold repair. Run 7 is the
-first ``make signoff`` from a clean checkout, with figures taken as for run 6
-and the area after the tree. It was stopped in the global-route stage.
+first ``make signoff`` from a clean checkout, with the figures of the end of
+its global-route stage. It was stopped in detailed routing.
 
 =====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
 Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC    Area um2  Record
@@ -23,7 +23,7 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 4      c97ea3d        clock tree           -15.6   -31.2    -2.1    --        --     --        r05_trial_clock_tree.rst
 5      c97ea3d        global route         -53.7   --       -48.4   41        --     --        r06_branch_balance.rst
 6      c97ea3d        global route         +0.2    --       -17.3   0         --     9,108     r06_branch_balance.rst
-7      c97ea3d        global route         +0.2    --       -38.0   0         --     9,074     r07_first_full_pass.rst
+7      c97ea3d        global route         -44.5   -131.0   -32.2   0         --     9,609     r07_first_full_pass.rst
 =====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
 
 Runs of the function checks:

@@ -37,7 +37,7 @@ sign-off timing. Flow figures are the flow's own, with the flow SDC
 | Cells after synthesis | about 50,000 planned | 36,863 | run 2 |
 | `LINES_PER_SLICE` | 32 or 64, nearest 50,000 cells | 64 | r00 |
 | Setup, `func`, SS, placed, ideal clock | WNS >= -47 ps at placement | +4.7 ps, TNS 0 | run 2 |
-| Utilisation of the macro-free core | 50% | 49.96% planned; 54.9% after the tree (hold and delay buffers, missed) | run 7 |
+| Utilisation of the macro-free core | 50% | 49.96% planned; 54.9% after the tree, 58.1% after global routing (hold and delay buffers, missed) | run 7 |
 | Aspect ratio, west to east | about 1.5:1 | 1.500 (204.066 x 136.080 um core) | run 7 |
 | A0 die area | fixed at RTL freeze | 29,257.4 um2 (208.386 x 140.400 um) | run 7 |
 | SLVT share | <= 32% of cells | 15.3% synthesis, 9.2% placed | run 2, project check |
@@ -47,8 +47,9 @@ sign-off timing. Flow figures are the flow's own, with the flow SDC
 | Clock skew on the global routes, SS and FF | 40 ps | 73.7 ps, 58.9 ps (missed) | run 7 |
 | Port registers about the mean on the global routes, SS and FF | within 30 ps | -22.2 to +48.8 ps, -15.8 to +36.5 ps (missed) | run 7 |
 | Global route overflow | 0 | 0 | run 7 |
-| Setup on the global routes after repair, flow SDC, SS | >= 0 | +0.17 ps | run 7 |
-| Hold on the global routes before repair, flow SDC, FF | >= 0 | -38.0 ps, 7,789 endpoints (missed) | run 7 |
+| Setup at the end of the global-route stage, flow SDC, SS | >= 0 | -44.5 ps, TNS -131 ps (missed; +0.17 ps before the scan-link buffers) | run 7 |
+| Hold at the end of the global-route stage, flow SDC, FF | >= 0 | -32.2 ps, TNS -2,440 ps (missed) | run 7 |
+| Clock skew at the end of the global-route stage, SS and FF | 40 ps | 89.7 ps, 79.1 ps (missed) | run 7 |
 | Setup and hold, `func` and `shift`, SS and FF, routed | >= 0 | not yet measured | -- |
 | Static IR drop | <= 3% per rail | not yet measured | -- |
 | DRC, LVS | clean | not yet measured | -- |
@@ -78,22 +79,26 @@ signoff/cluster_icache.limits.toml. Only SIGNOFF PASS is signed off. No
 complete sign-off run of a routed A0 exists yet, so signoff/pending does not
 exist either: every check after the function group is open until one has run.
 
-Run 7, the first `make signoff` from a clean clone, was stopped in the
-global-route stage (runs/r07_first_full_pass.rst). Its open items, by class:
+Run 7, the first `make signoff` from a clean clone, completed the
+global-route stage on its fifth start and was stopped in detailed routing
+(runs/r07_first_full_pass.rst). Its open items, by class:
 
 - Clock tree: the skew after the tree is 48.6 ps at SS against 40 ps, and on
-  the global routes 73.7 ps at SS and 58.9 ps at FF, with port registers up to
-  +48.8 ps from the mean at SS against 30 ps. One leaf of slice 0's output
+  the global routes 73.7 ps at SS and 58.9 ps at FF before repair (89.7 and
+  79.1 ps at the end of the stage), with port registers up to +48.8 ps from
+  the mean at SS against 30 ps before repair. One leaf of slice 0's output
   register sits behind a long clock wire (214 ps of slew) and sets the latest
   arrival. The plan's trunk along the south band is not built as such
   (doc/physical.rst, Clock tree).
-- Hold: on the global routes 7,789 endpoints missed hold (worst -38.0 ps at
-  FF, flow parasitics). The resizer's hold repair did not converge at single
-  scan inputs, and the bulk step that replaced it was still inserting buffers,
-  far more slowly on global-route parasitics, when the run was stopped.
-  Functional hold is repaired only after the tree.
-- Utilisation: 54.9% of the macro-free core after the tree, against the 50%
-  that the outline was sized for, from about 6,800 hold and delay buffers.
+- Timing at the end of the global-route stage (flow SDC and parasitics):
+  setup -44.5 ps at SS after the 7,243 scan-link hold buffers and their
+  legalisation (+0.17 ps before them), hold -32.2 ps at FF on paths that are
+  not scan links. The resizer's hold repair on the global routes did not
+  converge at single scan inputs and is no longer run there, so functional
+  hold is repaired only after the tree.
+- Utilisation: 58.1% of the macro-free core at the end of the global-route
+  stage, against the 50% that the outline was sized for, from about 14,000
+  hold buffers and 1,100 clock delay buffers.
 - Not yet run on a routed database: detailed routing, antenna repair after
   routing, fill, GDS, hand-off views, the complete `signoff run` (timing in
   `func` and `shift` at SS and FF, layout, power, IR, DRC, LVS, gate-level
