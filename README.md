@@ -19,10 +19,11 @@ them.
 
 ## Targets and results
 
-The function figures come from run F4 and the CI dry run of commit `6fba1c3`,
-the layout figures from run 7 (`make signoff` on a clean clone, RTL `c97ea3d`,
-tree stage of commit `821da90`, global-route stage of commits `1b3f54d` and
-`6fba1c3`) unless the Run column names another run.
+The function figures come from run F4 and the CI dry runs of commits `6fba1c3`
+and `618b6cb`, the layout figures from run 7 (`make signoff` on a clean clone,
+RTL `c97ea3d`, tree stage of commit `821da90`, global-route stage of commit
+`618b6cb` after earlier starts with `1b3f54d`, `6fba1c3` and `85ff247`)
+unless the Run column names another run.
 The runs are described in runs/. This is a flat block, so flat timing is its
 sign-off timing. Flow figures are the flow's own, with the flow SDC
 (`scan_enable` free) and estimated parasitics, not sign-off figures.
@@ -44,8 +45,9 @@ sign-off timing. Flow figures are the flow's own, with the flow SDC
 | Scan chains, balanced, shift simulation | 8 chains within one flop | 8 chains of 1,677 flops, 8 of 8 pass | run 3, project check |
 | Clock skew, SS and FF (flow estimate after the tree) | 40 ps | 48.6 ps (missed), 30.2 ps | run 7 |
 | Port registers about the mean arrival, SS and FF | within 30 ps | -15.2 to +22.6 ps, -12.5 to +13.5 ps | run 7 |
-| Clock skew on the global routes, SS and FF | 40 ps | 73.7 ps, 58.9 ps (missed) | run 7 |
-| Port registers about the mean on the global routes, SS and FF | within 30 ps | -22.2 to +48.8 ps, -15.8 to +36.5 ps (missed) | run 7 |
+| Clock skew on the global routes before repair, SS and FF | 40 ps | 73.7 ps, 58.9 ps (missed) | run 7 |
+| Port registers about the mean on the global routes before repair, SS and FF | within 30 ps | -22.2 to +48.8 ps, -15.8 to +36.5 ps (missed) | run 7 |
+| Port registers about the mean at the end of the global-route stage, SS and FF | within 30 ps | -17.3 to +25.3 ps, -12.9 to +22.6 ps | run 7 |
 | Global route overflow | 0 | 0 | run 7 |
 | Setup at the end of the global-route stage, flow SDC, SS | >= 0 | -44.5 ps, TNS -131 ps (missed; +0.17 ps before the scan-link buffers) | run 7 |
 | Hold at the end of the global-route stage, flow SDC, FF | >= 0 | -32.2 ps, TNS -2,440 ps (missed) | run 7 |
