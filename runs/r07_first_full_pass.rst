@@ -35,7 +35,7 @@ minutes. The run stopped four times in the global-route stage:
 
 The fifth start completed the global-route stage in 27 minutes and wrote
 ``groute.odb``. Detailed routing then started on eight threads. Its pin
-access took about 8 minutes and its first pass reached 10% in 3.5 minutes
+access took about 7 minutes and its first pass reached 10% in 3.5 minutes
 with no violations yet, at 8.6 GB. It was stopped there with the session, so
 run 7 has no routed database, GDS or sign-off run.
 
