@@ -33,7 +33,7 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-PICTURE_DB ?= $(BUILD)/flow/final.odb
+PICTURE_DB ?= $(BUILD)/flow/eco.odb
 
 picture: $(PICTURE_DB)
 	scripts/layout_picture.sh $< runs/layout.png

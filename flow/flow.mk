@@ -30,7 +30,7 @@ define flow_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan pdn global place timing check-floorplan flow-ci scan cts groute route gds handoff signoff-run FORCE
+.PHONY: synth floorplan pdn global place timing check-floorplan flow-ci scan cts groute route eco gds handoff signoff-run FORCE
 
 $(FLOW_OUT)/synth.stamp: $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/flow/config.mk FORCE
 	$(flow_hash)
@@ -44,15 +44,17 @@ $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/global.stamp $(FLOW_ROOT)/flow/place.tcl FO
 	$(flow_hash)
 $(FLOW_OUT)/scan.stamp: $(FLOW_OUT)/place.stamp $(addprefix $(FLOW_ROOT)/flow/,scan.tcl scan_trace.tcl) FORCE
 	$(flow_hash)
-$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/scan.stamp $(addprefix $(FLOW_ROOT)/flow/,cts.tcl clock_balance.tcl corners.tcl clock_report.tcl) FORCE
+$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/scan.stamp $(addprefix $(FLOW_ROOT)/flow/,cts.tcl clock_balance.tcl corners.tcl clock_report.tcl scan_hold.tcl) FORCE
 	$(flow_hash)
 $(FLOW_OUT)/groute.stamp: $(FLOW_OUT)/cts.stamp $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl scan_hold.tcl) FORCE
 	$(flow_hash)
-$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/groute.stamp $(FLOW_ROOT)/flow/route.tcl FORCE
+$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/groute.stamp $(addprefix $(FLOW_ROOT)/flow/,route.tcl scan_trace.tcl) FORCE
 	$(flow_hash)
-$(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/route.stamp FORCE
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp $(addprefix $(FLOW_ROOT)/flow/,eco.tcl scan_trace.tcl clock_report.tcl) FORCE
 	$(flow_hash)
-$(FLOW_OUT)/handoff.stamp: $(FLOW_OUT)/route.stamp $(addprefix $(FLOW_ROOT)/flow/,handoff.tcl handoff_timing.tcl) $(FLOW_ROOT)/constraints/func.sdc FORCE
+$(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/eco.stamp FORCE
+	$(flow_hash)
+$(FLOW_OUT)/handoff.stamp: $(FLOW_OUT)/eco.stamp $(addprefix $(FLOW_ROOT)/flow/,handoff.tcl handoff_timing.tcl) $(FLOW_ROOT)/constraints/func.sdc FORCE
 	$(flow_hash)
 
 # synthesis in ORFS
@@ -84,25 +86,28 @@ $(FLOW_OUT)/groute.odb: $(FLOW_OUT)/groute.stamp | $(FLOW_OUT)/cts.odb
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/route.stamp | $(FLOW_OUT)/groute.odb
 	$(call flow_stage,route)
 
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp | $(FLOW_OUT)/final.odb
+	$(call flow_stage,eco)
+
 # GDS by the platform's KLayout merge, which finds the LEFs from the DEF's
 # folder, so the DEF is streamed from the results folder as in ORFS. The kit
 # has no layout for fakeram_256x128, which stays an empty cell.
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.stamp | $(FLOW_OUT)/final.odb
-	cp $(FLOW_OUT)/final.def $(FLOW_OUT)/results/6_final.def
+$(FLOW_OUT)/eco.gds: $(FLOW_OUT)/gds.stamp | $(FLOW_OUT)/eco.odb
+	cp $(FLOW_OUT)/eco.def $(FLOW_OUT)/results/6_final.def
 	$(ORFS) do-gds GDS_ALLOW_EMPTY=fakeram_256x128
 	cp $(FLOW_OUT)/results/6_final.gds $@
 
 # abstract, parasitics and one timing model a corner, from an SDC without
 # driving cells, which write_timing_model would count into every arc
-$(FLOW_OUT)/handoff/cluster_icache_fast.lib: $(FLOW_OUT)/handoff.stamp | $(FLOW_OUT)/final.gds
+$(FLOW_OUT)/handoff/cluster_icache_fast.lib: $(FLOW_OUT)/handoff.stamp | $(FLOW_OUT)/eco.gds
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $(FLOW_ROOT)/constraints/func.sdc > $(@D)/cluster_icache.sdc
 	$(call flow_stage,handoff)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_slow HANDOFF_CORNER=slow
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_fast HANDOFF_CORNER=fast
-	cp $(FLOW_OUT)/final.v $(@D)/cluster_icache.v
-	cp $(FLOW_OUT)/final.def $(@D)/cluster_icache.def
-	cp $(FLOW_OUT)/final.gds $(@D)/cluster_icache.gds
+	cp $(FLOW_OUT)/eco.v $(@D)/cluster_icache.v
+	cp $(FLOW_OUT)/eco.def $(@D)/cluster_icache.def
+	cp $(FLOW_OUT)/eco.gds $(@D)/cluster_icache.gds
 
 synth: $(FLOW_OUT)/results/1_synth.odb
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -113,7 +118,8 @@ scan: $(FLOW_OUT)/scan.odb
 cts: $(FLOW_OUT)/cts.odb
 groute: $(FLOW_OUT)/groute.odb
 route: $(FLOW_OUT)/final.odb
-gds: $(FLOW_OUT)/final.gds
+eco: $(FLOW_OUT)/eco.odb
+gds: $(FLOW_OUT)/eco.gds
 handoff: $(FLOW_OUT)/handoff/cluster_icache_fast.lib
 
 # checks and timing of the placed design, with a global route for congestion
@@ -130,5 +136,5 @@ flow-ci: $(FLOW_OUT)/global.odb
 
 # the flow to GDS, then every sign-off check
 SIGNOFF_CORES ?= 8
-signoff-run: $(FLOW_OUT)/final.gds
+signoff-run: $(FLOW_OUT)/eco.gds
 	cd $(FLOW_ROOT) && signoff run signoff/cluster_icache.toml -j $(SIGNOFF_CORES) --out build/signoff/full

@@ -1,5 +1,5 @@
 source $::env(PLATFORM_TCL)
-read_db $::env(FLOW_BUILD)/final.odb
+read_db $::env(FLOW_BUILD)/eco.odb
 set out $::env(FLOW_BUILD)/handoff
 file mkdir $out
 

@@ -5,7 +5,7 @@ source $::env(PLATFORM_TCL)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(FLOW_BUILD)/final.odb
+read_db $::env(FLOW_BUILD)/eco.odb
 set out $::env(FLOW_BUILD)/handoff
 read_spef $out/cluster_icache.spef
 set ::clock_tree_built 1

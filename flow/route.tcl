@@ -22,9 +22,4 @@ filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 check_placement -verbose
 global_connect
 
-write_db $::env(FLOW_BUILD)/final.odb
-write_def $::env(FLOW_BUILD)/final.def
-write_verilog $::env(FLOW_BUILD)/final.v
-
-set lengths [scan_trace [ord::get_db_block] 8 $::env(FLOW_BUILD)/scan_chains.txt]
-puts "route: scan chains of [join $lengths { }]"
+write_layout route final

@@ -1,9 +1,9 @@
 CHECKS_SYNTH ?= build/flow/results/1_synth.v
 CHECKS_PLACED ?= build/flow/placed.odb
 # the latest stitched database, and the latest with a clock tree
-SCAN_DB ?= $(firstword $(wildcard build/flow/final.odb build/flow/cts.odb build/flow/scan.odb) build/flow/scan.odb)
+SCAN_DB ?= $(firstword $(wildcard build/flow/eco.odb build/flow/cts.odb build/flow/scan.odb) build/flow/scan.odb)
 SCAN_CHAINS ?= build/flow/scan_chains.txt
-SKEW_DB ?= $(firstword $(wildcard build/flow/final.odb build/flow/cts.odb) build/flow/cts.odb)
+SKEW_DB ?= $(firstword $(wildcard build/flow/eco.odb build/flow/cts.odb) build/flow/cts.odb)
 SKEW_SPEF ?=
 
 .PHONY: checks xcheck slvt scan-shift skew

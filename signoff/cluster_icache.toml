@@ -7,8 +7,8 @@ flow = "build/flow"
 
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "$flow/final.odb"
-gds = "$flow/final.gds"
+odb = "$flow/eco.odb"
+gds = "$flow/eco.gds"
 
 [[mode]]
 name = "func"
