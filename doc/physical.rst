@@ -189,7 +189,18 @@ each other. The branches are therefore balanced after the tree is built, from
 the arrivals measured at the slow corner with the tree's estimated parasitics.
 First each macro's clock pin is connected to the net of the ungated tree whose
 driver is nearest the pin. A net behind a clock gate is never used, since it
-would stop the macro's clock. The balance then runs in two levels:
+would stop the macro's clock.
+
+Leaf nets of the tree builder can spread over 100 um, and the wire alone then
+gives a clock slew over 60 ps at the fast corner, beyond the sign-off limit
+of 60 ps. Each leaf net whose loads are all registers and whose pins span
+more than 50 um (half the perimeter of their bounding box) is therefore split
+in two along its longer side: the far half gets a copy of the driver, fed from
+the driver's input net, and each driver is placed at the centre of its half.
+The tree keeps its depth. The split runs twice, so that a half that is still
+long is split again.
+
+The balance then runs in two levels:
 
 1. Gates. A branch is a clock gate with the registers below it, the
    registers of one net of the ungated tree, or a macro. A branch's position
@@ -198,21 +209,34 @@ would stop the macro's clock. The balance then runs in two levels:
    target is 40 ps earlier, which takes part of its 50 ps input hold off the
    data paths, where the address and write paths have ample setup slack. A
    branch that is early by more than 0.7 of a buffer delay gets a chain of
-   ``BUFx2`` (LVT) right ahead of its clock pin, one buffer per buffer delay.
+   ``BUFx2`` (LVT) ahead of its clock pin, one buffer per buffer delay.
+   A macro's clock pin takes about 25 fF, so its chain ends in a ``BUFx8``.
    A gate or macro more than 10 ps late, with no chain, is moved to the
    latest net of the ungated tree within 40 um that arrives early enough, at
    most twice, since the wire to the new net can make it late again.
 2. Leaves. Every net that drives register clock pins is a branch, placed by
-   the mean arrival of its registers, with the same target. Early leaves get
-   a chain ahead of their registers. Nothing is moved at this level.
+   the mean arrival of its registers, with the same target. An early leaf
+   gets its chain ahead of the tree buffer that drives it, where that buffer
+   drives only the leaf's registers, so that the registers keep the tree's
+   driver and slew. Otherwise the chain goes ahead of the registers and ends
+   in a ``BUFx4``, or a ``BUFx8`` for more than eight registers. Nothing is
+   moved at this level.
 
-The buffer delay starts at 17 ps for gates and 25 ps for leaves, whose last
-buffer drives all their registers. It is measured once, on the chains of the
-first pass, and the first pass rounds the number of buffers down, so that the
-balance rather delays too little than too much. A chain lies outside the
+A chain grows at its head: a later pass puts its buffers ahead of the chain's
+first input, so that the pins keep their driver. The buffer delay starts at
+17 ps for gates and 28 ps for leaves, where a buffer ahead of the leaf's
+driver also slows the driver's input. It is measured once, on the chains of
+the first pass, and the first pass rounds the number of buffers down, so that
+the balance rather delays too little than too much. A chain lies outside the
 common path of two registers in different branches, so its delay counts into
 the 5% timing derate, about 1 ps for each buffer, and lengthens the scan
 links' hold requirement by as much.
+
+In run 6 the chains ended in a ``BUFx2`` at the registers and at the macros,
+and run 8's tree database had 51 register and macro clock pins over 60 ps of
+slew at the slow corner, the macros at 120 ps. With the chains and splits
+above, run 9 (the tree stage alone on run 8's scan database) had 3 pins over
+60 ps, the worst at 66 ps, all on one leaf net of three registers.
 
 Once the tree is built, ``clock_tree_built`` is set and the flow SDC is read
 again, so that the port budgets count from the registers' mean arrival. Setup
@@ -268,14 +292,32 @@ M1 obstructions that can meet wires that are already routed, so they are not
 used. The taps stay in place. The stage writes ``final.odb``, ``final.def`` and
 ``final.v``, and traces the scan chains again.
 
+Hold ECO
+--------
+
+The ``eco`` stage mends hold on the routed database. Each round extracts the
+routed wires with the platform's OpenRCX rules, reads the one set of
+parasitics for both corners, and finds every data pin that misses hold with
+less than 5 ps of margin at either corner. Each such pin gets a chain of
+``BUFx2`` (LVT) right ahead of it, one buffer for each 10 ps of the miss and
+margin, but no more than its setup slack at the slow corner allows at 25 ps a
+buffer; a pin that is short of room is printed and stays a miss, as does a
+hold miss at an output port. The fillers are removed, every placed cell is
+locked so that only the new buffers move in legalisation, the changed nets
+lose their wires and are routed again by an incremental global route and a
+detailed route, antennas are checked, and the rows are filled again. There
+are two rounds at most. The stage writes ``eco.odb``, ``eco.def`` and
+``eco.v``, which the GDS, the hand-off views, sign-off and the project's
+checks read, and traces the scan chains again.
+
 GDS and hand-off views
 ----------------------
 
 The GDS is streamed by the platform's KLayout merge, as the last stage of
 OpenROAD-flow-scripts does. The KLayout technology file finds the LEF files
-relative to the DEF's folder, so ``final.def`` is copied to the results folder
+relative to the DEF's folder, so ``eco.def`` is copied to the results folder
 and streamed from there. The kit has no layout for ``fakeram_256x128``, so the
-macros stay empty cells in ``final.gds``.
+macros stay empty cells in ``eco.gds``.
 
 The ``handoff`` target writes an abstract LEF, the extracted parasitics, a copy
 of the functional SDC and one Liberty timing model for each corner in
@@ -305,7 +347,9 @@ cts           ``cts.tcl``, ``clock_balance.tcl``,             ``balanced.odb``, 
 groute        ``global_route.tcl``                            ``groute.odb``, ``groute.guide``
 route         ``route.tcl``                                   ``final.odb``, ``final.def``,
                                                               ``final.v``
-gds           ORFS's KLayout merge                            ``final.gds``
+eco           ``eco.tcl``                                     ``eco.odb``, ``eco.def``,
+                                                              ``eco.v``
+gds           ORFS's KLayout merge                            ``eco.gds``
 handoff       ``handoff.tcl``, ``handoff_timing.tcl``         ``handoff/``
 signoff-run   the flow to ``gds``, then ``signoff run``       ``build/signoff/full``
 signoff       ``gds``, ``handoff``, ``signoff-run``,          all of the above

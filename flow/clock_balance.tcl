@@ -45,35 +45,20 @@ proc clock_balance::output_net {inst} {
   return NULL
 }
 
-# The tree below a net, through tree buffers but not through clock gates:
-# the tree nets with their drivers, and the other instances that they clock.
-proc clock_balance::tree_walk {net} {
-  set found {}
-  set sinks {}
+# registers below a net, through tree buffers but not through clock gates
+proc clock_balance::registers_below {net} {
+  set registers {}
   set nets [list $net]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     foreach iterm [loads $net] {
       set inst [$iterm getInst]
-      if {![is_tree_cell $inst]} {
-        lappend sinks $inst
-        continue
+      if {[is_tree_cell $inst]} {
+        lappend nets [output_net $inst]
+      } elseif {[is_register $inst]} {
+        lappend registers $inst
       }
-      set output [output_net $inst]
-      if {$output eq "NULL"} continue
-      lappend nets $output
-      lappend found [list $output $inst]
-    }
-  }
-  return [list $found $sinks]
-}
-
-proc clock_balance::registers_below {net} {
-  set registers {}
-  foreach inst [lindex [tree_walk $net] 1] {
-    if {[is_register $inst]} {
-      lappend registers $inst
     }
   }
   return $registers
@@ -81,7 +66,21 @@ proc clock_balance::registers_below {net} {
 
 # tree nets from the clock port down to the gates, with a driver location
 proc clock_balance::trunk_nets {clock_net} {
-  return [lindex [tree_walk $clock_net] 0]
+  set found {}
+  set nets [list $clock_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {![is_tree_cell $inst]} continue
+      set output [output_net $inst]
+      if {$output eq "NULL"} continue
+      lappend nets $output
+      lappend found [list $output $inst]
+    }
+  }
+  return $found
 }
 
 # slow-corner arrival at a pin, or nothing where no clock arrives. The
@@ -123,11 +122,8 @@ proc clock_balance::mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# A chain of delay buffers ahead of clock pins on one net. The first buffer
-# drives the pins and is of the given cell; each further one goes ahead of the
-# previous one's input, so that a later pass lengthens the chain at its head
-# and the pins keep their driver. Returns the chain's head input.
-proc clock_balance::delay_pins {iterms buffers cell} {
+# a chain of delay buffers ahead of clock pins on one net
+proc clock_balance::delay_pins {iterms buffers} {
   variable delay_cell
   variable count
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -141,24 +137,10 @@ proc clock_balance::delay_pins {iterms buffers cell} {
     set y [expr {$y + [$box yMin] / double($dbu) / [llength $iterms]}]
   }
   for {set step 0} {$step < $buffers} {incr step} {
-    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [list $x $y] -buffer_name clock_delay_$count -net_name clock_delay_net_$count
-    set head [[driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] findITerm A]
-    set pins [list [get_pins [pin_name $head]]]
-    set cell $delay_cell
     incr count
   }
-  return [list $head]
-}
-
-# the instance that drives a net, or NULL for a port
-proc clock_balance::driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
 }
 
 proc clock_balance::pin_name {iterm} {
@@ -205,14 +187,11 @@ proc clock_balance::nearest_net {candidates x y} {
 }
 
 # Branches are the clock gates with the registers below them, the nets of
-# ungated registers and the macros, each with its offset from the target, the
-# clock pins that a delay chain goes ahead of, and the cell that drives them.
+# ungated registers and the macros, each with its offset from the target.
 # Leaves are the nets that drive registers. A macro is clocked 40 ps ahead of
 # the registers, which takes part of its 50 ps input hold off the data paths,
-# where the address and write paths have room. A macro's clock pin takes
-# about 25 fF, so its chain ends in a BUFx8.
+# where the address and write paths have room.
 proc clock_balance::branches {clock_net level} {
-  variable delay_cell
   set block [ord::get_db_block]
   set branches {}
   set groups {}
@@ -221,15 +200,13 @@ proc clock_balance::branches {clock_net level} {
       if {[string match ICG* [[$inst getMaster] getName]]} {
         set registers [registers_below [[$inst findITerm GCLK] getNet]]
         if {[llength $registers]} {
-          set pins [list [$inst findITerm CLK]]
-          lappend branches [list $pins [lmap register $registers {name_of $register}] 0.0 $pins $delay_cell]
+          lappend branches [list [list [$inst findITerm CLK]] [lmap register $registers {name_of $register}] 0.0]
         }
       }
     }
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} {
-        set pins [list [$inst findITerm clk]]
-        lappend branches [list $pins {} -40e-12 $pins BUFx8_ASAP7_75t_L]
+        lappend branches [list [list [$inst findITerm clk]] {} -40e-12]
       }
     }
     set registers [registers_below $clock_net]
@@ -243,30 +220,15 @@ proc clock_balance::branches {clock_net level} {
   }
   foreach register $registers {
     set iterm [$register findITerm CLK]
-    dict lappend groups [$iterm getNet] $iterm
+    dict lappend groups [[$iterm getNet] getName] $iterm
   }
   dict for {net iterms} $groups {
-    lappend branches [list $iterms [lmap iterm $iterms {name_of [$iterm getInst]}] 0.0 \
-      {*}[leaf_head $net $iterms]]
+    lappend branches [list $iterms [lmap iterm $iterms {name_of [$iterm getInst]}] 0.0]
   }
   return $branches
 }
 
-# Where a leaf's chain goes: ahead of the tree buffer that drives only these
-# registers, so that the registers keep the tree's driver and slew, or else
-# ahead of the registers themselves, behind a BUFx4, or a BUFx8 for more than
-# eight of them.
-proc clock_balance::leaf_head {net iterms} {
-  variable delay_cell
-  set driver [driver $net]
-  if {$driver ne "NULL" && [is_tree_cell $driver] && [llength [loads $net]] == [llength $iterms]} {
-    return [list [list [$driver findITerm A]] $delay_cell]
-  }
-  return [list $iterms [expr {[llength $iterms] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]]
-}
-
 proc clock_balance::run {clock clock_net level passes {target {}}} {
-  variable delay_cell
   set block [ord::get_db_block]
   set reach [expr {40 * [$block getDbUnitsPerMicron]}]
   set branches [branches $clock_net $level]
@@ -278,12 +240,12 @@ proc clock_balance::run {clock clock_net level passes {target {}}} {
   # it. Late clock gates and macros are moved to an earlier net instead, at
   # most twice, and only while they have no delay chain, which a move would
   # leave without a load. The wire to the new net can make a branch late
-  # again, which the second move mends. A buffer ahead of a leaf's driver
-  # slows the driver's input too, and took 28 ps in run 9's first trial.
-  set delay [expr {$level eq "gates" ? 17e-12 : 28e-12}]
+  # again, which the second move mends.
+  # A leaf's last buffer drives all its registers, so a leaf starts slower.
+  set delay [expr {$level eq "gates" ? 17e-12 : 25e-12}]
   set candidates {}
   set previous {}
-  set chains {}
+  set delayed {}
   set moved_count {}
   for {set index 0} {$index < [llength $branches]} {incr index} {
     dict set moved_count $index 0
@@ -310,9 +272,9 @@ proc clock_balance::run {clock clock_net level passes {target {}}} {
       set candidates [candidates $clock_net]
     }
 
-    # Delay of one buffer, measured once on the first chains. A chain's first
-    # buffer drives its pins and is the slowest in it, so a later pass rather
-    # delays too little than too much.
+    # Delay of one buffer, measured once on the first chains. A leaf's first
+    # buffer drives all its registers and is the slowest in its chain, so a
+    # later pass rather delays too little than too much.
     set steps {}
     foreach index [dict keys $previous] {
       lassign [dict get $previous $index] before buffers
@@ -328,19 +290,16 @@ proc clock_balance::run {clock clock_net level passes {target {}}} {
     set spread {}
     set index 0
     foreach branch $branches position $positions {
-      lassign $branch iterms names offset heads cell
-      if {[dict exists $chains $index]} {
-        set heads [dict get $chains $index]
-        set cell $delay_cell
-      }
+      lassign $branch iterms names offset
       lappend spread [expr {$position - $target - $offset}]
       set early [expr {$target + $offset - $position}]
       if {$early > 0.7 * $delay} {
         set buffers [expr {max(1, int($early / $delay + ($pass ? 0.3 : 0.0)))}]
-        dict set chains $index [delay_pins $heads $buffers $cell]
+        delay_pins $iterms $buffers
         dict set previous $index [list $position $buffers]
+        dict set delayed $index 1
         incr added $buffers
-      } elseif {$level eq "gates" && $early < -10e-12 && [llength $iterms] == 1 && ![dict exists $chains $index]
+      } elseif {$level eq "gates" && $early < -10e-12 && [llength $iterms] == 1 && ![dict exists $delayed $index]
                 && [dict get $moved_count $index] < 2} {
         set iterm [lindex $iterms 0]
         set box [$iterm getBBox]
@@ -369,58 +328,4 @@ proc clock_balance::run {clock clock_net level passes {target {}}} {
     if {!$added && !$moved} break
   }
   return $target
-}
-
-# Leaves with long wires
-# A leaf net of the tree builder can spread over 100 um, and its wire alone
-# then gives a clock slew over 60 ps. Each such net whose loads are all
-# registers is split in two along its longer side: the far half gets a copy
-# of the driver, fed from the driver's input net, and each driver is placed at
-# its half's centre. The tree keeps its depth, so the latency changes only by
-# the shorter wires. Returns the number of copies.
-proc clock_balance::split_long_leaves {limit_um} {
-  variable count
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set limit [expr {$limit_um * $dbu}]
-  set split 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [driver $net]
-    if {$driver eq "NULL" || ![is_tree_cell $driver]} continue
-    set iterms [loads $net]
-    if {[llength $iterms] < 2} continue
-    if {[llength [lsearch -all -not [lmap iterm $iterms {is_register [$iterm getInst]}] 1]]} continue
-    set box [$net getTermBBox]
-    if {[$box dx] + [$box dy] <= $limit} continue
-    set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
-    set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
-    set half [expr {[llength $sorted] / 2}]
-    set near [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
-    set far [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
-    set input [[$driver findITerm A] getNet]
-    set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$count]
-    set copy_net [odb::dbNet_create $block clock_split_net_$count]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $copy_net
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    foreach inst [list $driver $copy] group [list $near $far] {
-      set x 0
-      set y 0
-      foreach iterm $group {
-        lassign [[$iterm getInst] getLocation] ix iy
-        incr x $ix
-        incr y $iy
-      }
-      $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-      $inst setPlacementStatus PLACED
-    }
-    incr count
-    incr split
-  }
-  return $split
 }

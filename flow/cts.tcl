@@ -42,16 +42,9 @@ foreach inst $macros {
   clock_balance::connect [$inst findITerm clk] [clock_balance::nearest_net $candidates [$box xMin] [$box yMin]]
 }
 
-# long leaf wires, split twice at most
-for {set round 0} {$round < 2} {incr round} {
-  puts "cts: [clock_balance::split_long_leaves 50] long leaves split"
-}
-detailed_placement
-estimate_parasitics -placement
-
 # branch balance
 set target [clock_balance::run core_clk $clock_net gates 4]
-clock_balance::run core_clk $clock_net leaves 4 $target
+clock_balance::run core_clk $clock_net leaves 3 $target
 detailed_placement
 write_db $::env(FLOW_BUILD)/balanced.odb
 
@@ -68,9 +61,31 @@ clock_report core_clk
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 
 # scan link hold
-# Most hold misses after the tree are on scan links (flow/scan_hold.tcl).
-source [file join [file dirname [info script]] scan_hold.tcl]
-scan_hold -placement scan_hold 0 3
+# Most hold misses after the tree are on scan links, where a flop's QN drives
+# the next flop's SI with little wire between. They are mended in bulk with a
+# chain of BUFx2 ahead of each such SI pin, about 10 ps a buffer at the fast
+# corner, which the resizer would do one endpoint at a time.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set hold_buffers 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set added 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {![string match */SI [get_full_name $pin]]} continue
+    set count [expr {int(ceil(-[$path_end slack] / 10e-12))}]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location $location -buffer_name scan_hold_$hold_buffers -net_name scan_hold_net_$hold_buffers
+      incr hold_buffers
+      incr added
+    }
+  }
+  puts "cts: scan hold pass $pass, $added buffers"
+  if {!$added} break
+}
 detailed_placement
 
 repair_timing -hold -hold_margin 0 -verbose

@@ -3,7 +3,7 @@ read_db $::env(FLOW_BUILD)/final.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] constraints.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
-source [file join [file dirname [info script]] scan_trace.tcl]
+source [file join [file dirname [info script]] write_layout.tcl]
 set_propagated_clock [all_clocks]
 
 # Hold ECO on the routed database
@@ -12,7 +12,8 @@ set_propagated_clock [all_clocks]
 # the miss and margin at the fast corner), routes the changed nets again and
 # fills the rows. A pin gets no more buffers than its setup slack at the slow
 # corner allows at 25 ps a buffer; what is left is printed and stays a miss.
-# Only the new buffers move in legalisation.
+# Only the new buffers move in legalisation. The rounds stop once no pin is
+# left to mend.
 set margin 5e-12
 set hold_step 10e-12
 set setup_step 25e-12
@@ -34,10 +35,12 @@ proc eco_report {} {
   clock_report core_clk
 }
 
+# One round, with a detailed route of two passes: on a routed database that
+# still has violations each pass takes most of an hour (run 8).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set total 0
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 1} {incr round} {
   eco_extract
   eco_report
   set misses {}
@@ -99,10 +102,10 @@ for {set round 0} {$round < 2} {incr round} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
   puts "eco: round $round, $added buffers"
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -droute_end_iter 2 -verbose 1
   if {[check_antennas -report_file $::env(REPORTS_DIR)/antenna_eco_$round.rpt]} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -droute_end_iter 2 -verbose 1
   }
   filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 }

@@ -44,13 +44,13 @@ $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/global.stamp $(FLOW_ROOT)/flow/place.tcl FO
 	$(flow_hash)
 $(FLOW_OUT)/scan.stamp: $(FLOW_OUT)/place.stamp $(addprefix $(FLOW_ROOT)/flow/,scan.tcl scan_trace.tcl) FORCE
 	$(flow_hash)
-$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/scan.stamp $(addprefix $(FLOW_ROOT)/flow/,cts.tcl clock_balance.tcl corners.tcl clock_report.tcl scan_hold.tcl) FORCE
+$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/scan.stamp $(addprefix $(FLOW_ROOT)/flow/,cts.tcl clock_balance.tcl corners.tcl clock_report.tcl) FORCE
 	$(flow_hash)
 $(FLOW_OUT)/groute.stamp: $(FLOW_OUT)/cts.stamp $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl scan_hold.tcl) FORCE
 	$(flow_hash)
-$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/groute.stamp $(addprefix $(FLOW_ROOT)/flow/,route.tcl scan_trace.tcl) FORCE
+$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/groute.stamp $(addprefix $(FLOW_ROOT)/flow/,route.tcl write_layout.tcl scan_trace.tcl) FORCE
 	$(flow_hash)
-$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp $(addprefix $(FLOW_ROOT)/flow/,eco.tcl scan_trace.tcl clock_report.tcl) FORCE
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp $(addprefix $(FLOW_ROOT)/flow/,eco.tcl write_layout.tcl scan_trace.tcl clock_report.tcl) FORCE
 	$(flow_hash)
 $(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/eco.stamp FORCE
 	$(flow_hash)
