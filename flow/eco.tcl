@@ -35,7 +35,7 @@ proc eco_report {} {
   clock_report core_clk
 }
 
-# One round, with a detailed route of two passes: on a routed database that
+# One round, with a detailed route of one pass: on a routed database that
 # still has violations each pass takes most of an hour (run 8).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -102,10 +102,10 @@ for {set round 0} {$round < 1} {incr round} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
   puts "eco: round $round, $added buffers"
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -droute_end_iter 2 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -droute_end_iter 1 -verbose 1
   if {[check_antennas -report_file $::env(REPORTS_DIR)/antenna_eco_$round.rpt]} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -droute_end_iter 2 -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -droute_end_iter 1 -verbose 1
   }
   filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 }
