@@ -80,11 +80,10 @@ for {set round 0} {$round < 1} {incr round} {
   foreach {pin count} $misses {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
-    lappend touched [get_full_name [get_nets -of_objects $pin]]
+    lappend touched [[sta::sta_to_db_pin $pin] getNet]
     for {set step 0} {$step < $count} {incr step} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
         -location $location -buffer_name eco_hold_$total -net_name eco_hold_net_$total
-      lappend touched eco_hold_net_$total
       incr total
       incr added
     }
@@ -93,9 +92,9 @@ for {set round 0} {$round < 1} {incr round} {
   foreach inst $placed {
     $inst setPlacementStatus PLACED
   }
-  foreach name [lsort -unique $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  # the nets that lost a pin to a new buffer; the buffers' own nets are new
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
