@@ -189,18 +189,7 @@ each other. The branches are therefore balanced after the tree is built, from
 the arrivals measured at the slow corner with the tree's estimated parasitics.
 First each macro's clock pin is connected to the net of the ungated tree whose
 driver is nearest the pin. A net behind a clock gate is never used, since it
-would stop the macro's clock.
-
-Leaf nets of the tree builder can spread over 100 um, and the wire alone then
-gives a clock slew over 60 ps at the fast corner, beyond the sign-off limit
-of 60 ps. Each leaf net whose loads are all registers and whose pins span
-more than 50 um (half the perimeter of their bounding box) is therefore split
-in two along its longer side: the far half gets a copy of the driver, fed from
-the driver's input net, and each driver is placed at the centre of its half.
-The tree keeps its depth. The split runs twice, so that a half that is still
-long is split again.
-
-The balance then runs in two levels:
+would stop the macro's clock. The balance then runs in two levels:
 
 1. Gates. A branch is a clock gate with the registers below it, the
    registers of one net of the ungated tree, or a macro. A branch's position
@@ -209,34 +198,21 @@ The balance then runs in two levels:
    target is 40 ps earlier, which takes part of its 50 ps input hold off the
    data paths, where the address and write paths have ample setup slack. A
    branch that is early by more than 0.7 of a buffer delay gets a chain of
-   ``BUFx2`` (LVT) ahead of its clock pin, one buffer per buffer delay.
-   A macro's clock pin takes about 25 fF, so its chain ends in a ``BUFx8``.
+   ``BUFx2`` (LVT) right ahead of its clock pin, one buffer per buffer delay.
    A gate or macro more than 10 ps late, with no chain, is moved to the
    latest net of the ungated tree within 40 um that arrives early enough, at
    most twice, since the wire to the new net can make it late again.
 2. Leaves. Every net that drives register clock pins is a branch, placed by
-   the mean arrival of its registers, with the same target. An early leaf
-   gets its chain ahead of the tree buffer that drives it, where that buffer
-   drives only the leaf's registers, so that the registers keep the tree's
-   driver and slew. Otherwise the chain goes ahead of the registers and ends
-   in a ``BUFx4``, or a ``BUFx8`` for more than eight registers. Nothing is
-   moved at this level.
+   the mean arrival of its registers, with the same target. Early leaves get
+   a chain ahead of their registers. Nothing is moved at this level.
 
-A chain grows at its head: a later pass puts its buffers ahead of the chain's
-first input, so that the pins keep their driver. The buffer delay starts at
-17 ps for gates and 28 ps for leaves, where a buffer ahead of the leaf's
-driver also slows the driver's input. It is measured once, on the chains of
-the first pass, and the first pass rounds the number of buffers down, so that
-the balance rather delays too little than too much. A chain lies outside the
+The buffer delay starts at 17 ps for gates and 25 ps for leaves, whose last
+buffer drives all their registers. It is measured once, on the chains of the
+first pass, and the first pass rounds the number of buffers down, so that the
+balance rather delays too little than too much. A chain lies outside the
 common path of two registers in different branches, so its delay counts into
 the 5% timing derate, about 1 ps for each buffer, and lengthens the scan
 links' hold requirement by as much.
-
-In run 6 the chains ended in a ``BUFx2`` at the registers and at the macros,
-and run 8's tree database had 51 register and macro clock pins over 60 ps of
-slew at the slow corner, the macros at 120 ps. With the chains and splits
-above, run 9 (the tree stage alone on run 8's scan database) had 3 pins over
-60 ps, the worst at 66 ps, all on one leaf net of three registers.
 
 Once the tree is built, ``clock_tree_built`` is set and the flow SDC is read
 again, so that the port budgets count from the registers' mean arrival. Setup
@@ -259,6 +235,19 @@ column, is not built as such. The tree builder's top tree starts at the same
 root at the south centre and reaches the clock gates by its own clustering.
 A hand-built trunk would still leave the gated branches to the balance above,
 which sets the skew.
+
+Runs 9 and 10 tried three changes to the balance (commit ``647c706``): a
+leaf's chain ahead of the tree buffer that drives it, so that the registers
+keep the tree's driver; a macro's chain ending in a ``BUFx8``, since a macro's
+clock pin takes about 25 fF; and leaf nets of over 50 um split between their
+driver and a copy of it. On run 8's scan database (run 9, tree stage only) the
+register and macro clock pins over 60 ps of slew at the slow corner fell from
+51 to 3 (the macros had 120 ps behind a ``BUFx2``), and the skew right after
+the balance from 48.6 to 40.6 ps. On the global routes of run 10, however, the
+skew at the slow corner was 101.8 ps against run 8's 73.7 ps: one level-2 net
+of slice 1's output register gate reached a leaf buffer 114 ps late. Run 10's
+global-route stage then overflowed after its scan-link buffers. The changes
+were taken back, and the clock slew of the stage above stays open.
 
 Routing and fill
 ----------------
@@ -285,7 +274,10 @@ stage. Antennas are repaired on the global routes. The stage saves
 ``groute.odb`` and the routing guides.
 
 Detailed routing reads ``groute.odb``, checks antennas again and repairs them
-with a second detailed route where needed.
+with a second detailed route where needed. In run 8 the router's first pass
+took 48 minutes on 8 threads and left 30,116 violations, and its second pass
+ran at about 70 minutes, so each detailed route stops after its second pass
+and what is left stands as routing misses in sign-off.
 
 The rows are filled with the platform's plain filler cells. Decap cells carry
 M1 obstructions that can meet wires that are already routed, so they are not
@@ -295,20 +287,25 @@ used. The taps stay in place. The stage writes ``final.odb``, ``final.def`` and
 Hold ECO
 --------
 
-The ``eco`` stage mends hold on the routed database. Each round extracts the
-routed wires with the platform's OpenRCX rules, reads the one set of
-parasitics for both corners, and finds every data pin that misses hold with
-less than 5 ps of margin at either corner. Each such pin gets a chain of
-``BUFx2`` (LVT) right ahead of it, one buffer for each 10 ps of the miss and
-margin, but no more than its setup slack at the slow corner allows at 25 ps a
-buffer; a pin that is short of room is printed and stays a miss, as does a
-hold miss at an output port. The fillers are removed, every placed cell is
-locked so that only the new buffers move in legalisation, the changed nets
-lose their wires and are routed again by an incremental global route and a
-detailed route, antennas are checked, and the rows are filled again. There
-are two rounds at most. The stage writes ``eco.odb``, ``eco.def`` and
-``eco.v``, which the GDS, the hand-off views, sign-off and the project's
-checks read, and traces the scan chains again.
+The ``eco`` stage mends hold on the routed database. A first session
+extracts the routed wires with the platform's OpenRCX rules, reads the one set
+of parasitics for both corners, and finds every data pin that misses hold
+with less than 5 ps of margin at either corner (``eco_find.tcl``). Each such
+pin is to get a chain of ``BUFx2`` (LVT) right ahead of it, one buffer for
+each 10 ps of the miss and margin, but no more than its setup slack at the
+slow corner allows at 25 ps a buffer; a pin that is short of room is printed
+and stays a miss, as does a hold miss at an output port. Extraction drops the
+router's patches from the database in memory, so the edits are made in a
+second session that reads the routed database afresh: the fillers are
+removed, every placed cell is locked so that only the new buffers move in
+legalisation, the nets that lost a pin lose their wires, and the changed nets
+are routed again by an incremental global route and one pass of the detailed
+router. Antennas are checked, and the rows are filled again. There is one
+round, since on a database that still has routing violations each pass of
+the router takes most of an hour. The stage writes ``eco.odb``, ``eco.def``
+and ``eco.v``, which the GDS, the hand-off views, sign-off and the project's
+checks read, traces the scan chains again, and reports the timing of the
+result in a third session.
 
 GDS and hand-off views
 ----------------------
@@ -347,7 +344,7 @@ cts           ``cts.tcl``, ``clock_balance.tcl``,             ``balanced.odb``, 
 groute        ``global_route.tcl``                            ``groute.odb``, ``groute.guide``
 route         ``route.tcl``                                   ``final.odb``, ``final.def``,
                                                               ``final.v``
-eco           ``eco.tcl``                                     ``eco.odb``, ``eco.def``,
+eco           ``eco.tcl``, ``eco_find.tcl``                   ``eco.odb``, ``eco.def``,
                                                               ``eco.v``
 gds           ORFS's KLayout merge                            ``eco.gds``
 handoff       ``handoff.tcl``, ``handoff_timing.tcl``         ``handoff/``
