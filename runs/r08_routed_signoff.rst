@@ -1,0 +1,82 @@
+Run 8: make signoff from a clean checkout to a routed database and sign-off
+===========================================================================
+
+Run 8 is ``make signoff`` on a clean clone of commit ``c78e84f`` (RTL
+``c97ea3d``, frozen) with an empty build folder and ``FLOW_CORES`` = 8,
+started at 10:07. Synthesis to the end of the global-route stage took 36
+minutes (synthesis 2, floorplan to placement 6, scan 1, tree 10, global route
+18) and repeated run 7's figures exactly.
+
+Detailed routing, uncapped
+--------------------------
+
+The router's pin access and first pass took 48 minutes on 8 threads (peak
+22 GB) and left 30,116 violations:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      1      0      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    564      0    563      0     65      0     21      0
+   EOL                  0    951      0    260      0    332      0     47      0     16      0      2
+   Metal Spacing      265    646      0   2152      0   1435      0    401      0    108      0     13
+   Recheck             37   4411      0   3034      0    825      0    219      0    109      0     24
+   Short                0   2348    158   1032     27   1075     50    357     12    178      3      3
+   eolKeepOut           0   5352      0   1018      0   1651      0    279      0     66      0      6
+
+The second pass reached 30% in 21 minutes with 23,160 violations, about 70
+minutes a pass. With the router's default of up to 64 passes the stage could
+not end in the session, so it was stopped at 12:04.
+
+Cause: cell density. The standard cells of the global-route database, in
+tiles of 10 x 10 um (``*`` a tile that touches a macro, digits the cell area
+in tenths of the tile, north up)::
+
+   234445444444454420000
+   787798777777789985 00
+   787757667666557875 43
+   6##################41
+   6##################43
+   6##################53
+   6##################52
+   5##################63
+   6##################82
+   6##################53
+   3##################53
+   2##################72
+   478767888987667732452
+   15676877877776771 000
+
+The macro row fills the middle, and the logic lies in the north and south
+bands and the east column, where 51 of 220 tiles are over 70% full and four
+over 90%, against 58.1% over the whole macro-free core. About 13,000 of the
+62,302 instances are scan-link hold buffers (5,741 after the tree, 7,243 on
+the global routes), one for nearly every one of the 13,408 links. In run 8's
+balanced tree database 4,637 scan inputs missed hold at the fast corner, by
+up to 65 ps and 3,200 of them by 10 ps or less, although only 130 links had a
+capture clock more than 13 ps later than their launch clock (a scan flop's
+clock-to-QN of about 29 ps covers its SI hold time of 8.3 ps and the 8 ps
+hold uncertainty up to that skew). 11,542 of the links join flops on
+different leaf nets (1,726 leaves), so the 5% derates of both clock paths
+below the point where they part, a few hundred picoseconds long, come on top
+of the skew. One such path was read in full (the 2,001st of the misses, at
+-10.5 ps): its launch and capture clocks arrive 260.5 and 299.5 ps after the
+edge with the derates, about 11 ps apart without them, and the common-path
+credit gives back 12.3 ps. The other paths were not read.
+Re-stitching the chains after the tree so that most links stay within one
+leaf would remove most of these buffers. It is not done yet.
+
+Resumed with a capped router
+----------------------------
+
+Commits ``d87b4eb`` to ``8137f68`` cap the router at two passes in the route
+stage and one in the new hold ECO stage, take back the tree changes of runs 9
+and 10 (runs/r09_tree_trials.rst), so that the stamps of synthesis to global
+routing stay those of run 8, and add the ECO stage. The clone was brought to
+``c7bf846`` and ``make signoff FLOW_CORES=14`` started again at 12:05: the
+stamps of synthesis to the global-route stage were unchanged, so it resumed
+at detailed routing on 14 threads. While the router ran, the clone was
+brought to ``8137f68``, whose ECO stage finds the misses in a session of its
+own. make was stopped with the router left running, and started again once
+the router had written ``final.odb``, so that the route stage stood as done
+and the ECO stage ran with the scripts of ``8137f68``.

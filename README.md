@@ -130,12 +130,12 @@ from Debian's packages.
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the flow through global placement with its checks, and the early sign-off run |
 | `make bench` | `signoff run` of lock, design and bench |
 | `make model` | the protocol models in rumur (outside CI) |
-| `make synth`, `floorplan`, `pdn`, `global`, `place`, `scan`, `cts`, `groute`, `route`, `gds` | the flow stages, each saving a database in build/flow |
+| `make synth`, `floorplan`, `pdn`, `global`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `gds` | the flow stages, each saving a database in build/flow |
 | `make handoff` | abstract LEF, parasitics, SDC, a Liberty timing model for each corner, netlist, DEF and GDS in build/flow/handoff |
 | `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, `signoff run` of every check (build/signoff/full), the project's checks and the floorplan check |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make checks` | the project's own checks: four-state reset, SLVT share, scan shift, skew |
-| `make picture` | the layout picture, from a database (`PICTURE_DB`, default the routed one) |
+| `make picture` | the layout picture, from a database (`PICTURE_DB`, default the routed one after the hold ECO) |
 
 build/ may be a link to a folder elsewhere. Every result is rebuilt from the
 committed files.
