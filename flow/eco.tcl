@@ -6,8 +6,9 @@
 # lost a pin lose their wires, and the changed nets are routed again by an
 # incremental global route and the detailed router's first pass alone
 # (-droute_end_iter counts from 0 and includes its last pass): on a database
-# that still has routing violations each pass takes most of an hour (run 8). The rows are filled again, and the timing of the result is
-# reported in a last session of its own, after the database is written.
+# that still has routing violations each pass takes most of an hour (run 8).
+# The rows are filled again, and the timing of the result is reported in a
+# last session of its own, after the database is written.
 set eco_dir [file dirname [info script]]
 proc eco_session {mode input} {
   set ::env(ECO_FIND) $mode
