@@ -276,8 +276,8 @@ stage. Antennas are repaired on the global routes. The stage saves
 Detailed routing reads ``groute.odb``, checks antennas again and repairs them
 with a second detailed route where needed. In run 8 the router's first pass
 took 48 minutes on 8 threads and left 30,116 violations, and its second pass
-ran at about 70 minutes, so each detailed route stops after its second pass
-and what is left stands as routing misses in sign-off.
+ran at about 70 minutes, so the route stage's detailed route stops after its
+third pass and what is left stands as routing misses in sign-off.
 
 The rows are filled with the platform's plain filler cells. Decap cells carry
 M1 obstructions that can meet wires that are already routed, so they are not

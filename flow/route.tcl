@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] write_layout.tcl]
 # detailed route
 # In run 8 the first pass took 48 minutes on 8 threads and left 30,116
 # violations, and each further pass about an hour, so the router stops after
-# its second pass and what is left stands as routing misses in sign-off.
+# its third pass (-droute_end_iter counts from 0 and includes its last pass),
+# and what is left stands as routing misses in sign-off.
 set route_passes 2
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -output_maze $::env(FLOW_BUILD)/maze.log \
   -droute_end_iter $route_passes -verbose 1

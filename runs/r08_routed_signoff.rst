@@ -80,3 +80,38 @@ brought to ``8137f68``, whose ECO stage finds the misses in a session of its
 own. make was stopped with the router left running, and started again once
 the router had written ``final.odb``, so that the route stage stood as done
 and the ECO stage ran with the scripts of ``8137f68``.
+
+Detailed routing on 14 threads took 2 hours 2 minutes (peak 28 GB).
+``-droute_end_iter 2`` includes its last pass, so the router ran three passes
+where the script's comment says two:
+
+======  ==========  ================
+Pass    Violations  Time on 14 threads
+======  ==========  ================
+first   30,116      35.6 min
+second  6,676       46.9 min
+third   5,195       39.1 min
+======  ==========  ================
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      1      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    135      0     93      0     22      0      5      0
+   EOL                  0    177      0     69      0     95      0     17      0      6      0      1
+   Metal Spacing       85    159      0    781      0    299      0     84      0     18      0      2
+   Recheck              9    398      0    297      0     49      0      3      0      0      0      0
+   Short                0    218     10    237      4    185      4     23      0     29      0      0
+   eolKeepOut           0    810      0    279      0    474      0     81      0     33      0      3
+
+Wire length 579,367 um, 661,402 vias. No antenna violation (the kit has no
+antenna rules). 202,961 filler cells. The scan chains traced again to eight of
+1,677 flops. The first pass gave the same count on 8 and on 14 threads.
+
+On the extracted routes (OpenRCX, flow SDC with ``scan_enable`` free, both
+corners loaded), the ECO's first session read a worst setup slack of
+-61.7 ps (TNS -1,731 ps) and a worst hold slack of -39.2 ps (TNS -4,241 ps).
+It found 601 data pins to mend, 157 of them with less setup room than their
+hold miss needs; the worst, the data inputs of the fill unit's refill register
+(``u_fill_unit.fill_data[*]``, from ``l2_fill_data``), miss hold by up to
+39 ps with setup room for one buffer or none.

@@ -12,7 +12,14 @@ capacities (slack on the global routes before repair), and run 6 is the
 balanced tree of commit ``e9f237e`` routed globally, with setup after the
 repair on the global routes and hold before the hold repair. Run 7 is the
 first ``make signoff`` from a clean checkout, with the figures of the end of
-its global-route stage. It was stopped in detailed routing.
+its global-route stage. It was stopped in detailed routing. Run 8 repeats it
+from a clean checkout of a later commit, with the same figures through global
+routing, and reaches a routed database: its row gives the sign-off figures of
+that database (worst setup and hold over both modes and corners, and the
+router's violations), before the hold ECO. Run 9 is a tree stage alone on run
+8's scan database, and run 10 a ``make signoff`` of the tree changes that
+were then taken back; run 10 stopped with congestion in its global-route
+stage.
 
 =====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
 Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC    Area um2  Record
@@ -24,6 +31,9 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 5      c97ea3d        global route         -53.7   --       -48.4   41        --     --        r06_branch_balance.rst
 6      c97ea3d        global route         +0.2    --       -17.3   0         --     9,108     r06_branch_balance.rst
 7      c97ea3d        global route         -44.5   -131.0   -32.2   0         --     9,609     r07_first_full_pass.rst
+8      c97ea3d        @R8STAGE@
+9      c97ea3d        clock tree           -13.1   -21.6    -4.3    --        --     --        r09_tree_trials.rst
+10     c97ea3d        global route         -63.0   --       -44.0   failed    --     --        r09_tree_trials.rst
 =====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
 
 Runs of the function checks:

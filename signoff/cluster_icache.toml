@@ -27,6 +27,13 @@ reason = "scan chains are stitched after placement"
 [[macro]]
 name = "fakeram_256x128"
 
+# The specification ignores fetch address bits 4 to 0 (a fetch returns a
+# whole 256-bit line), so these inputs have no load.
+[[allow]]
+what = "unread_input"
+names = ["fetch0_addr[0]", "fetch0_addr[1]", "fetch0_addr[2]", "fetch0_addr[3]", "fetch0_addr[4]", "fetch1_addr[0]", "fetch1_addr[1]", "fetch1_addr[2]", "fetch1_addr[3]", "fetch1_addr[4]", "fetch2_addr[0]", "fetch2_addr[1]", "fetch2_addr[2]", "fetch2_addr[3]", "fetch2_addr[4]", "fetch3_addr[0]", "fetch3_addr[1]", "fetch3_addr[2]", "fetch3_addr[3]", "fetch3_addr[4]"]
+reason = "fetch address bits 4 to 0 are ignored: a fetch returns a whole line"
+
 # feed points on every second M7 strap of each net, 20 um apart along it
 [power]
 sources.VDD = [

@@ -9,24 +9,26 @@ the L2 channel sit around the slices. The block is one flat ASAP7 level with
 one clock at 943 ps (1.06 GHz), built with OpenROAD-flow-scripts synthesis and
 the project's own Tcl stages.
 
-![cluster_icache after the clock tree, run 7](runs/layout.png)
+![cluster_icache routed, run 8](runs/layout.png)
 
-The picture is the database of run 7 after scan stitching, the clock tree and
-its branch balance, made by `make picture` (scripts/layout_picture.sh). The
-five light blocks are the eight macros, whose backs touch between
-neighbouring slices, and the slice logic fills the four channels between
-them.
+The picture is run 8's routed database (`final.odb`, after detailed routing
+and fill, before the hold ECO), made by `make picture PICTURE_DB=...`
+(scripts/layout_picture.sh). The light blocks are the eight macros in their
+row across the middle; the logic lies in the north and south bands and the
+east column.
 
 ## Targets and results
 
-The function figures come from run F4 and the CI dry runs of commits `6fba1c3`
-and `618b6cb`, the layout figures from run 7 (`make signoff` on a clean clone,
-RTL `c97ea3d`, tree stage of commit `821da90`, global-route stage of commit
-`618b6cb` after earlier starts with `1b3f54d`, `6fba1c3` and `85ff247`)
-unless the Run column names another run.
-The runs are described in runs/. This is a flat block, so flat timing is its
-sign-off timing. Flow figures are the flow's own, with the flow SDC
-(`scan_enable` free) and estimated parasitics, not sign-off figures.
+Figures name their run; the runs are described in runs/ (runs/runs.rst).
+Run 8 is `make signoff` on a clean clone of commit `c78e84f` (RTL `c97ea3d`),
+resumed at detailed routing with the scripts of `c7bf846` and `8137f68`
+(runs/r08_routed_signoff.rst); its flow figures through global routing equal
+run 7's. Sign-off figures come from `signoff run` on run 8's routed database
+before the hold ECO (build folder of the clone, `-D flow=...`, see the
+sign-off section). The function figures come from run F4 and the CI dry runs.
+This is a flat block, so flat timing is its sign-off timing. Flow figures
+are the flow's own, with the flow SDC (`scan_enable` free) and estimated
+parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,23 +40,19 @@ sign-off timing. Flow figures are the flow's own, with the flow SDC
 | Cells after synthesis | about 50,000 planned | 36,863 | run 2 |
 | `LINES_PER_SLICE` | 32 or 64, nearest 50,000 cells | 64 | r00 |
 | Setup, `func`, SS, placed, ideal clock | WNS >= -47 ps at placement | +4.7 ps, TNS 0 | run 2 |
-| Utilisation of the macro-free core | 50% | 49.96% planned; 54.9% after the tree, 58.1% after global routing (hold and delay buffers, missed) | run 7 |
+| Utilisation of the macro-free core | 50% | 49.96% planned; 54.9% after the tree, 58.1% after global routing (hold and delay buffers, missed) | runs 7, 8 |
 | Aspect ratio, west to east | about 1.5:1 | 1.500 (204.066 x 136.080 um core) | run 7 |
 | A0 die area | fixed at RTL freeze | 29,257.4 um2 (208.386 x 140.400 um) | run 7 |
 | SLVT share | <= 32% of cells | 15.3% synthesis, 9.2% placed | run 2, project check |
 | Scan chains, balanced, shift simulation | 8 chains within one flop | 8 chains of 1,677 flops, 8 of 8 pass | run 3, project check |
-| Clock skew, SS and FF (flow estimate after the tree) | 40 ps | 48.6 ps (missed), 30.2 ps | run 7 |
-| Port registers about the mean arrival, SS and FF | within 30 ps | -15.2 to +22.6 ps, -12.5 to +13.5 ps | run 7 |
-| Clock skew on the global routes before repair, SS and FF | 40 ps | 73.7 ps, 58.9 ps (missed) | run 7 |
-| Port registers about the mean on the global routes before repair, SS and FF | within 30 ps | -22.2 to +48.8 ps, -15.8 to +36.5 ps (missed) | run 7 |
-| Port registers about the mean at the end of the global-route stage, SS and FF | within 30 ps | -17.3 to +25.3 ps, -12.9 to +22.6 ps | run 7 |
-| Global route overflow | 0 | 0 | run 7 |
-| Setup at the end of the global-route stage, flow SDC, SS | >= 0 | -44.5 ps, TNS -131 ps (missed; +0.17 ps before the scan-link buffers) | run 7 |
-| Hold at the end of the global-route stage, flow SDC, FF | >= 0 | -32.2 ps, TNS -2,440 ps (missed) | run 7 |
-| Clock skew at the end of the global-route stage, SS and FF | 40 ps | 89.7 ps, 79.1 ps (missed) | run 7 |
-| Setup and hold, `func` and `shift`, SS and FF, routed | >= 0 | not yet measured | -- |
-| Static IR drop | <= 3% per rail | not yet measured | -- |
-| DRC, LVS | clean | not yet measured | -- |
+| Clock skew, SS and FF (flow estimate after the tree) | 40 ps | 48.6 ps (missed), 30.2 ps | runs 7, 8 |
+| Port registers about the mean arrival after the tree, SS and FF | within 30 ps | -15.2 to +22.6 ps, -12.5 to +13.5 ps | runs 7, 8 |
+| Clock skew on the global routes before repair, SS and FF | 40 ps | 73.7 ps, 58.9 ps (missed) | runs 7, 8 |
+| Global route overflow | 0 | 0 | runs 7, 8 |
+| Setup and hold at the end of the global-route stage, flow SDC | >= 0 | -44.5 ps (TNS -131 ps), -32.2 ps (TNS -2,440 ps), missed | runs 7, 8 |
+| Clock skew at the end of the global-route stage, SS and FF | 40 ps | 89.7 ps, 79.1 ps (missed) | runs 7, 8 |
+| Detailed routing violations | 0 | @DRV@ | run 8 |
+@SIGNOFF_ROWS@
 
 ## Status
 
@@ -68,8 +66,9 @@ table (doc/), the protocol model check (`make model`), the reference model and
 the testbench with the directed cases of the second plan review (R10 to R13),
 the full RTL at `LINES_PER_SLICE` = 64, the constraints of both modes, scan
 stitching, the clock tree with its branch balance, global routing without
-overflow, the project's four-state, SLVT and scan-shift checks, and the
-`make signoff` target.
+overflow, the project's four-state, SLVT and scan-shift checks, the
+`make signoff` target, and a first routed database of A0 with its GDS and a
+complete sign-off run on it.
 
 Open: see the sign-off section below. The design is not signed off.
 
@@ -77,43 +76,9 @@ Open: see the sign-off section below. The design is not signed off.
 
 The sign-off is the machine's `signoff` command, configured in
 signoff/cluster_icache.toml with the specification's limits in
-signoff/cluster_icache.limits.toml. Only SIGNOFF PASS is signed off. No
-complete sign-off run of a routed A0 exists yet, so signoff/pending does not
-exist either: every check after the function group is open until one has run.
+signoff/cluster_icache.limits.toml. Only SIGNOFF PASS is signed off.
 
-Run 7, the first `make signoff` from a clean clone, completed the
-global-route stage on its fifth start and was stopped in detailed routing
-(runs/r07_first_full_pass.rst). Its open items, by class:
-
-- Clock tree: the skew after the tree is 48.6 ps at SS against 40 ps, and on
-  the global routes 73.7 ps at SS and 58.9 ps at FF before repair (89.7 and
-  79.1 ps at the end of the stage), with port registers up to +48.8 ps from
-  the mean at SS against 30 ps before repair. One leaf of slice 0's output
-  register sits behind a long clock wire (214 ps of slew) and sets the latest
-  arrival. The plan's trunk along the south band is not built as such
-  (doc/physical.rst, Clock tree).
-- Timing at the end of the global-route stage (flow SDC and parasitics):
-  setup -44.5 ps at SS after the 7,243 scan-link hold buffers and their
-  legalisation (+0.17 ps before them), hold -32.2 ps at FF on paths that are
-  not scan links. The resizer's hold repair on the global routes did not
-  converge at single scan inputs and is no longer run there, so functional
-  hold is repaired only after the tree.
-- Utilisation: 58.1% of the macro-free core at the end of the global-route
-  stage, against the 50% that the outline was sized for, from about 14,000
-  hold buffers and 1,100 clock delay buffers.
-- Not yet run on a routed database: detailed routing, antenna repair after
-  routing, fill, GDS, hand-off views, the complete `signoff run` (timing in
-  `func` and `shift` at SS and FF, layout, power, IR, DRC, LVS, gate-level
-  simulation, equivalence), the skew and scan-shift checks on the routed
-  database, and B0.
-- Weaknesses: the power feed points in signoff/cluster_icache.toml are typed
-  for the A0 outline; check_floorplan prints its own table rather than
-  sign-off figures; the scan check does not compare flop order with the chain
-  file; the fakeram has no layout on this machine, so the macros are empty
-  cells in any GDS; the scan-link hold step is written both in flow/cts.tcl
-  and in flow/scan_hold.tcl, and flow/clock_balance.tcl walks the tree in two
-  procedures of the same shape. Both folds were made and taken back, so that
-  run 7 could resume with the tree stage it had run.
+@SIGNOFF_TEXT@
 
 ## Tools
 
