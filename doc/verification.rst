@@ -89,8 +89,7 @@ Response cycle, order, hit or miss, warp        exact   grant + 5 after the mode
 Hit data                                        exact   the data written by the model, and a chunk of the
                                                         memory image no older than the contract allows
 Zero outputs                                    exact   hit, warp and data zero without valid, data zero
-                                                        on a miss, ``l2_req_line`` zero without valid,
-                                                        ``scan_out`` zero
+                                                        on a miss, ``l2_req_line`` zero without valid
 ``l2_req_line``                                 exact   the oldest allocation of one slice that the hub has
                                                         not taken, shown no earlier than allocation + 3
 ``l2_req_valid`` hold                           exact   a request not taken is shown again unchanged
@@ -275,9 +274,13 @@ Not checked
 - The cycle in which ``l2_req_valid`` first shows a request, and the round
   robin order between slices, are not predicted. Only the order within a slice,
   the earliest cycle and a 40-cycle progress bound are checked.
-- Scan shift is not simulated by the bench. ``scan_out`` is checked to be
-  zero, which holds only until the chains are stitched. The shift through the
-  stitched chains is a project check (below).
+- Scan shift is not simulated by the bench, and ``scan_out`` is not checked.
+  Up to run 8 the bench checked it to be zero, which holds only until the
+  chains are stitched, and the first sign-off run of a routed netlist failed
+  the workload on it (``scan_out f7 with scan_enable low``). The check was
+  taken out; no value of ``scan_out`` holds for every netlist. The shift
+  through the stitched chains is a project check (below). A mutant of the
+  RTL's tie-off would now survive if drawn.
 - The parity bit itself is not visible. Only its effect on a lookup is checked.
 - ``LINES_PER_SLICE`` = 32 is not simulated.
 - Two valid ways holding one line are not detected as such. A hit takes the

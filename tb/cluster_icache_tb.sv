@@ -497,8 +497,10 @@ module cluster_icache_tb;
                          resp_data[port][31:0], expected.resp_data[port][255:224],
                          expected.resp_data[port][31:0]));
     end
-    if (scan_out !== 8'h00)
-      report($sformatf("scan_out %h with scan_enable low", scan_out));
+    // scan_out is not checked: it is tied low in the RTL and the synthesised
+    // netlist, and carries the last flop of each chain once the chains are
+    // stitched, so no value holds for every netlist. The project's scan-shift
+    // check covers the stitched chains.
   endfunction
 
   // response bookkeeping and the bench's own checks
