@@ -305,7 +305,9 @@ round, since on a database that still has routing violations each pass of
 the router takes most of an hour. The stage writes ``eco.odb``, ``eco.def``
 and ``eco.v``, which the GDS, the hand-off views, sign-off and the project's
 checks read, traces the scan chains again, and reports the timing of the
-result in a third session.
+result in a third session. In run 8 the router's one pass worked the whole die
+again, since the routed database still had violations, and ended with 8,181
+against the 5,195 it started from; the stage does not yet serve.
 
 GDS and hand-off views
 ----------------------

@@ -69,17 +69,19 @@ leaf would remove most of these buffers. It is not done yet.
 Resumed with a capped router
 ----------------------------
 
-Commits ``d87b4eb`` to ``8137f68`` cap the router at two passes in the route
-stage and one in the new hold ECO stage, take back the tree changes of runs 9
+Commits ``d87b4eb`` to ``17ac3f0`` cap the router in the route stage
+(``-droute_end_iter 2``, which turned out to run three passes) and at one pass
+in the new hold ECO stage, take back the tree changes of runs 9
 and 10 (runs/r09_tree_trials.rst), so that the stamps of synthesis to global
 routing stay those of run 8, and add the ECO stage. The clone was brought to
 ``c7bf846`` and ``make signoff FLOW_CORES=14`` started again at 12:05: the
 stamps of synthesis to the global-route stage were unchanged, so it resumed
 at detailed routing on 14 threads. While the router ran, the clone was
-brought to ``8137f68``, whose ECO stage finds the misses in a session of its
-own. make was stopped with the router left running, and started again once
-the router had written ``final.odb``, so that the route stage stood as done
-and the ECO stage ran with the scripts of ``8137f68``.
+brought to ``8137f68`` and then ``17ac3f0``, whose ECO stage finds the misses
+in a session of its own and runs one router pass. make was stopped with the
+router left running, and started again once the router had written
+``final.odb``, so that the route stage stood as done and the ECO stage ran
+with the scripts of ``17ac3f0``.
 
 Detailed routing on 14 threads took 2 hours 2 minutes (peak 28 GB).
 ``-droute_end_iter 2`` includes its last pass, so the router ran three passes
@@ -115,3 +117,62 @@ It found 601 data pins to mend, 157 of them with less setup room than their
 hold miss needs; the worst, the data inputs of the fill unit's refill register
 (``u_fill_unit.fill_data[*]``, from ``l2_fill_data``), miss hold by up to
 39 ps with setup room for one buffer or none.
+
+Sign-off of the routed database
+-------------------------------
+
+``make signoff`` reaches ``signoff run`` only after the ECO, the GDS and the
+hand-off views, so the routed database itself was signed off beside it: its
+``final.odb`` linked as ``eco.odb`` and its ``final.def`` streamed by the same
+KLayout merge into ``eco.gds`` in a folder of their own, then, from the
+clone at ``17ac3f0``, ``signoff run signoff/cluster_icache.toml -D
+flow=FOLDER -j 4``, from 14:12 to 14:56. The last lines::
+
+   figures: bench_fetches_per_kcycle=4000 bench_latency_cycles=6 synth_cells=36845 die_area_um2=29257 core_area_um2=27769 cell_area_um2=9464.7 wire_length_um=5.7937e+05 period_ns=0.943 setup_slack_ns=-0.061737 hold_slack_ns=-0.023872 timed_endpoints=58856 exceptions=2 excepted_endpoints=0
+   SIGNOFF FAIL cluster_icache (not signed off): 18 passed; failed: gatesim, structure, routing, power, ir, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The misses, each now a row of signoff/pending:
+
+- routing: 3,705 markers of sign-off's own checker in 33 rules and layers
+  (the router's last count was 5,195); lvs: 217 shorts among them; drc: 139
+  markers of 8 rules that stock blocks don't break, in 63 of 315 windows.
+- slack: setup -61.7 ps at SS in ``func`` (192 of 28,318 endpoints, -2.149 ns
+  in all), from ``u_slice1.lookup_select[8]`` to the west data macro's
+  ``ce_in``; hold -15.3 / -20.2 / -23.9 ps at SS / TT / FF in both modes (6 /
+  82 / 195 endpoints), worst from ``l2_fill_data[255]`` to
+  ``u_fill_unit.fill_data[255]``. ``shift`` setup is met at every corner.
+- clocks: register clock pins up to 151.2 ps of slew at TT against 60 ps (39
+  of 13,416 pins, worst ``u_slice2.result_warp[4]``). The registers at ports
+  lie within the bound about the mean at every corner (port skew figure
+  25.8 ps); the registers' skew is 92.6 ps.
+- electrical: 104 pins over the Liberty slew limit of 320 ps at SS (worst an
+  SI pin of ``u_slice2.out_data[249]``, 359 ps), 11 at FF.
+- gatesim: 0 of 12 runs on the routed netlist, 12 of 12 on the synthesised
+  one; power and IR: not measured, since the workload failed. Every failing
+  run stopped on the bench's check that ``scan_out`` is zero, which holds only
+  before the chains are stitched. The check was taken out (``f0ac775``).
+- structure: 20 unread inputs, the fetch address bits 4 to 0 that the
+  specification ignores; listed under ``[[allow]]`` since, and a run of
+  structure alone on the same database then passed (7 of 7 items).
+- record: runs/signoff.csv has no row yet.
+
+Passed: lock, design, bench, coverage, mutants (29 of 30 and 20 of 20, with
+the known survivor in rtl/fill_unit.sv), size, equiv (with ``scan_enable``
+= 0), rtl (32 of 42,336 compare points, the macros' ``ce_in``, on 20,000
+random cycles), crossings, placement, macros, grid, corners, parasitics,
+sdc, constrained, exceptions, goals.
+
+Hold ECO
+--------
+
+The ECO stage of ``17ac3f0`` ran on ``final.odb``: 601 pins to mend, 157 of
+them short of setup room, 852 buffers. Its one router pass took 35.6 minutes
+on 14 threads and ended with 8,181 violations, against the 5,195 it started
+from: on a database with violations the router's first pass works the whole
+die again. Its report session read (flow SDC, extracted routes) setup
+-70.0 ps (TNS -2,323 ps) and hold -35.4 ps (TNS -1,524 ps), against -61.7 ps
+and -39.2 ps before. The ECO database was streamed and its hand-off views
+were being written when make was stopped at 14:58, to leave the session's
+cores to the sign-off run above and the CI run. ``make signoff`` has
+therefore not run to its end: its ``signoff run``, the project's checks and
+the floorplan check on the ECO database did not run.

@@ -5,7 +5,7 @@ Each row is a run that decided something. Slack is in picoseconds, for the
 flow's SDC at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of
 setup uncertainty, clocks ideal until the clock tree exists, and hold at the
 fast corner. Area is the standard-cell area, macros excluded, from synthesis
-for runs 1 and 2 and after the tree for runs 3 and 6. A dash means that the
+for runs 1 and 2, after the tree for runs 3 and 6, and after routing for run 8. A dash means that the
 stage was not reached or the figure was not taken. Runs 5 and 6 are trials on
 run 4's databases: run 5 is run 4's tree routed globally with the new layer
 capacities (slack on the global routes before repair), and run 6 is the
@@ -15,11 +15,12 @@ first ``make signoff`` from a clean checkout, with the figures of the end of
 its global-route stage. It was stopped in detailed routing. Run 8 repeats it
 from a clean checkout of a later commit, with the same figures through global
 routing, and reaches a routed database: its row gives the sign-off figures of
-that database (worst setup and hold over both modes and corners, and the
-router's violations), before the hold ECO. Run 9 is a tree stage alone on run
-8's scan database, and run 10 a ``make signoff`` of the tree changes that
-were then taken back; run 10 stopped with congestion in its global-route
-stage.
+that database (worst setup and hold over both modes and corners, the
+markers of sign-off's router checker, and the cell area), before the hold
+ECO. Run 9 is a tree stage alone on run 8's scan database, and run 10 a
+``make signoff`` of the tree changes that were then taken back; run 10's row
+gives slack on the global routes before repair, and it stopped with
+congestion later in its global-route stage.
 
 =====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
 Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC    Area um2  Record
@@ -31,7 +32,7 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 5      c97ea3d        global route         -53.7   --       -48.4   41        --     --        r06_branch_balance.rst
 6      c97ea3d        global route         +0.2    --       -17.3   0         --     9,108     r06_branch_balance.rst
 7      c97ea3d        global route         -44.5   -131.0   -32.2   0         --     9,609     r07_first_full_pass.rst
-8      c97ea3d        @R8STAGE@
+8      c97ea3d        sign-off (routed)    -61.7   -2149    -23.9   0         3,705  9,465     r08_routed_signoff.rst
 9      c97ea3d        clock tree           -13.1   -21.6    -4.3    --        --     --        r09_tree_trials.rst
 10     c97ea3d        global route         -63.0   --       -44.0   failed    --     --        r09_tree_trials.rst
 =====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
