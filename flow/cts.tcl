@@ -48,6 +48,16 @@ clock_balance::run core_clk $clock_net leaves 3 $target
 detailed_placement
 write_db $::env(FLOW_BUILD)/balanced.odb
 
+# scan chains again, leaf by leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
+source [file join [file dirname [info script]] scan_trace.tcl]
+lassign [scan_restitch $block 8 8.64] moved removed
+set lengths [scan_trace $block 8 $::env(FLOW_BUILD)/scan_chains.txt]
+puts "cts: scan inputs of $moved flops moved, $removed unloaded buffers removed, chains of [join $lengths { }]"
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  error "scan chains are not balanced"
+}
+
 # Port budgets count from the registers' mean arrival once the tree is built,
 # so the SDC is read again.
 set ::clock_tree_built 1
@@ -61,31 +71,10 @@ clock_report core_clk
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 
 # scan link hold
-# Most hold misses after the tree are on scan links, where a flop's QN drives
-# the next flop's SI with little wire between. They are mended in bulk with a
-# chain of BUFx2 ahead of each such SI pin, about 10 ps a buffer at the fast
-# corner, which the resizer would do one endpoint at a time.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set hold_buffers 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  estimate_parasitics -placement
-  set added 0
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [$path_end pin]
-    if {![string match */SI [get_full_name $pin]]} continue
-    set count [expr {int(ceil(-[$path_end slack] / 10e-12))}]
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
-    for {set step 0} {$step < $count} {incr step} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location $location -buffer_name scan_hold_$hold_buffers -net_name scan_hold_net_$hold_buffers
-      incr hold_buffers
-      incr added
-    }
-  }
-  puts "cts: scan hold pass $pass, $added buffers"
-  if {!$added} break
-}
+# Hold misses on scan links, where a flop's QN drives the next flop's SI with
+# little wire between, are mended in bulk (scan_hold.tcl).
+source [file join [file dirname [info script]] scan_hold.tcl]
+scan_hold -placement scan_hold 0 3
 detailed_placement
 
 repair_timing -hold -hold_margin 0 -verbose

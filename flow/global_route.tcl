@@ -38,9 +38,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 
-# Scan links are mended in bulk. The resizer's own hold repair is left out
-# here: in runs 6 and 7 it stopped improving at single scan inputs and went
-# on for over 1,700 iterations, with or without an iteration cap.
+# Scan links are mended in bulk first. In runs 6 and 7, with the chains
+# stitched before the tree, the resizer's own hold repair stopped improving at
+# single scan inputs and went on for over 1,700 iterations. With the chains
+# stitched by clock leaf, run 11 left 136 misses after
+# the bulk pass, none on a scan input, mostly refill data behind l2_fill_data,
+# and the resizer mended them with 60 buffers in 14 s. Its margin of 10 ps
+# allows for the step from global routes to extracted wires.
 # The incremental route starts ahead of the inserts: nets made before it are
 # unknown to the router, and legalisation then crashed in addDirtyNet.
 source [file join [file dirname [info script]] scan_hold.tcl]
@@ -48,6 +52,12 @@ global_route -start_incremental
 scan_hold -global_routing scan_hold_groute 8 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_scan_hold.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
 
 # antennas
 if {[check_antennas -report_file $::env(REPORTS_DIR)/antenna_global.rpt]} {
