@@ -144,9 +144,23 @@ output port buffer is moved from the tie net to the last flop of its chain, and
 the unused tie cell is removed. The stage then repairs slew and capacitance,
 legalises the new cells, and traces every chain through the netlist.
 
+Once the clock tree is built and balanced, the tree stage stitches the chains
+again (``scan_restitch.tcl``), this time by clock leaf. A stitch by placement
+alone, before there is a tree, joins flops of different leaves on most links:
+in run 8, 11,542 of the 13,408 links. Each such link sees the skew between two
+leaves and the 5% derate on their uncommon clock paths, and about 13,000
+hold buffers went on the scan links in all. The restitch groups the scan
+flops by the net on their clock pin, orders the leaves in a snake over their
+centres through bands of 8.64 um from the south edge, and takes the flops of
+each leaf nearest first, from the last flop taken. The walk is cut into eight
+pieces that differ by at most one flop, each piece is joined from the net
+that drove the first scan input behind ``scan_in[i]`` to the buffer of
+``scan_out[i]``, and buffers that lost their last load are removed. With run 11's 1,726 leaves,
+at most 1,725 of the links join two leaves.
+
 ``SDFH`` has only an inverted output, so each flop inverts the chain. The trace
-counts the inversions, including any inverter that repair puts on a link, and
-the routing stage traces the final netlist again and rewrites the file.
+counts the inversions, including any inverter that repair puts on a link. The
+tree stage and the routing stage trace the netlist again and rewrite the file.
 
 Chain file
 ~~~~~~~~~~
@@ -266,11 +280,15 @@ The router is run without leave to keep congestion, so the stage stops on any
 overflow. Timing is then repaired on the global routes' parasitics: electrical
 limits first, then setup, each followed by legalisation and an incremental
 global route. Scan links that miss hold by less than 8 ps of margin get the
-same bulk chains of ``BUFx2`` as after the tree. The resizer's own hold
-repair is not run here. In run 7 it stopped improving at single scan inputs
-of the slices' output registers and went on for over 1,700 iterations, with
-or without an iteration cap, so functional hold is repaired only in the tree
-stage. Antennas are repaired on the global routes. The stage saves
+same bulk chains of ``BUFx2`` as after the tree, and the resizer then repairs
+the remaining hold misses without margin. With a margin of 10 ps (run 12) it
+stuck at one scan enable pin at +2.7 ps for over 500 iterations, and the hold
+ECO after routing mends what extraction shows. In run 7, with the chains stitched
+before the tree, the resizer stopped improving at single scan inputs and went
+on for over 1,700 iterations. With the chains stitched by leaf (run 11), the
+bulk pass left 136 misses, none on a scan input and most on the refill data
+behind ``l2_fill_data``, and the resizer mended them with 60 buffers in 14 s.
+Antennas are repaired on the global routes. The stage saves
 ``groute.odb`` and the routing guides.
 
 Detailed routing reads ``groute.odb``, checks antennas again and repairs them
@@ -341,9 +359,10 @@ pdn           ``pdn.tcl``                                     ``pdn.odb``
 global        ``global_place.tcl``                            ``global.odb``
 place         ``place.tcl``, then ``report.tcl``              ``placed.odb``
 scan          ``scan.tcl``, ``scan_trace.tcl``                ``scan.odb``, ``scan_chains.txt``
-cts           ``cts.tcl``, ``clock_balance.tcl``,             ``balanced.odb``, ``cts.odb``
+cts           ``cts.tcl``, ``clock_balance.tcl``,             ``balanced.odb``, ``cts.odb``,
+              ``scan_restitch.tcl``, ``scan_hold.tcl``,       ``scan_chains.txt``
               ``clock_report.tcl``
-groute        ``global_route.tcl``                            ``groute.odb``, ``groute.guide``
+groute        ``global_route.tcl``, ``scan_hold.tcl``         ``groute.odb``, ``groute.guide``
 route         ``route.tcl``                                   ``final.odb``, ``final.def``,
                                                               ``final.v``
 eco           ``eco.tcl``, ``eco_find.tcl``                   ``eco.odb``, ``eco.def``,

@@ -43,8 +43,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # single scan inputs and went on for over 1,700 iterations. With the chains
 # stitched by clock leaf, run 11 left 136 misses after
 # the bulk pass, none on a scan input, mostly refill data behind l2_fill_data,
-# and the resizer mended them with 60 buffers in 14 s. Its margin of 10 ps
-# allows for the step from global routes to extracted wires.
+# and the resizer mended them with 60 buffers in 14 s. With a margin of 10 ps
+# (run 12) it stuck at a scan enable pin at +2.7 ps for over 500 iterations,
+# so it repairs without margin and the hold ECO mends what extraction shows.
 # The incremental route starts ahead of the inserts: nets made before it are
 # unknown to the router, and legalisation then crashed in addDirtyNet.
 source [file join [file dirname [info script]] scan_hold.tcl]
@@ -55,7 +56,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 0 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
 
