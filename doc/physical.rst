@@ -318,14 +318,18 @@ second session that reads the routed database afresh: the fillers are
 removed, every placed cell is locked so that only the new buffers move in
 legalisation, the nets that lost a pin lose their wires, and the changed nets
 are routed again by an incremental global route and one pass of the detailed
-router. Antennas are checked, and the rows are filled again. There is one
-round, since on a database that still has routing violations each pass of
-the router takes most of an hour. The stage writes ``eco.odb``, ``eco.def``
-and ``eco.v``, which the GDS, the hand-off views, sign-off and the project's
-checks read, traces the scan chains again, and reports the timing of the
-result in a third session. In run 8 the router's one pass worked the whole die
-again, since the routed database still had violations, and ended with 8,181
-against the 5,195 it started from; the stage does not yet serve.
+router. Antennas are checked, and the rows are filled again. The stage writes
+``eco.odb``, ``eco.def`` and ``eco.v``, which the GDS, the hand-off views,
+sign-off and the project's checks read, traces the scan chains again, and
+reports the timing of the result in a third session.
+
+In run 8 the router's one pass worked the whole die again, since the routed
+database still had violations, and ended with 8,181 against the 5,195 it
+started from, after 36 minutes. The stage therefore mends nothing when the
+route stage's violation report (``route_drc.rpt``) lists any violation: the
+misses are printed and left, and ``eco.odb`` is the routed database as it
+was. On run 8's routed database the stage then printed its 601 pins and
+added no buffer.
 
 GDS and hand-off views
 ----------------------

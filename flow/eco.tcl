@@ -5,10 +5,9 @@
 # locked so that only the new buffers move in legalisation, the nets that
 # lost a pin lose their wires, and the changed nets are routed again by an
 # incremental global route and the detailed router's first pass alone
-# (-droute_end_iter counts from 0 and includes its last pass): on a database
-# that still has routing violations each pass takes most of an hour (run 8).
-# The rows are filled again, and the timing of the result is reported in a
-# last session of its own, after the database is written.
+# (-droute_end_iter counts from 0 and includes its last pass). The rows are
+# filled again, and the timing of the result is reported in a last session of
+# its own, after the database is written.
 set eco_dir [file dirname [info script]]
 proc eco_session {mode input} {
   set ::env(ECO_FIND) $mode
@@ -25,6 +24,17 @@ source [file join $eco_dir constraints.tcl]
 source [file join $eco_dir write_layout.tcl]
 set_propagated_clock [all_clocks]
 source $::env(FLOW_BUILD)/eco_misses.tcl
+
+# On a database that the route stage left with violations, the router's
+# first pass works the whole die again: in run 8 it took 36 minutes and left
+# 8,181 violations against 5,195. The misses are then listed and left.
+set report [open $::env(REPORTS_DIR)/route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {[llength $misses] && $violations} {
+  puts "eco: [expr {[llength $misses] / 2}] pins left unmended, since the routed database has $violations router violations"
+  set misses {}
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
