@@ -134,7 +134,9 @@ flow-ci: $(FLOW_OUT)/global.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report.tcl RUN_LOG_NAME_STEM=report_global REPORT_ODB=$<
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$<
 
-# the flow to GDS, then every sign-off check
+# the flow to GDS, then every sign-off check; SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 signoff-run: $(FLOW_OUT)/eco.gds
-	cd $(FLOW_ROOT) && signoff run signoff/cluster_icache.toml -j $(SIGNOFF_CORES) --out build/signoff/full
+	cd $(FLOW_ROOT) && signoff run signoff/cluster_icache.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full
