@@ -309,10 +309,11 @@ Project checks
 --------------
 
 Four scripts cover what the bench and the sign-off run leave open. Each
-prints one ``FIGURE`` line and exits with a non-zero status on a miss, and
+prints its ``FIGURE`` lines and exits with a non-zero status on a miss, and
 each fails when its tool, an input file or an expected line of output is
 missing. They are run from the repository root through ``scripts/checks.mk``
-and write only below ``build/checks``.
+and write only below ``build/checks`` (the scan check below
+``SCAN_SHIFT_OUT`` where that is set).
 
 ==================  ===============================  ==============================  ==================
 Target              Script                           Figure                          Limit
@@ -320,6 +321,7 @@ Target              Script                           Figure                     
 ``xcheck``          ``scripts/xcheck.sh``            ``xcheck_unknown_outputs``      0
 ``slvt``            ``scripts/slvt_share.py``        ``slvt_share_pct``              32
 ``scan-shift``      ``scripts/scan_shift.sh``        ``scan_chains_passing``         8 of 8
+                                                     ``scan_flops_in_order``         every flop
 ``skew``            ``scripts/skew_report.tcl``      ``clock_skew_ps_<corner>``      40
                                                      ``clock_latency_ps_<corner>``   none
                                                      ``port_register_spread_ps_``    30
@@ -388,8 +390,18 @@ model as above.
 functional inputs unconnected, so that they are unknown throughout the shift.
 Each chain is loaded with its own 128-bit pseudo-random pattern, and
 ``scan_out[i]`` must return every bit exactly after the chain's length, inverted
-when the chain has an odd number of inversions. The order of the flops
-within a chain is not checked against the file.
+when the chain has an odd number of inversions.
+
+A second shift then checks the order of the flops. One PRBS31 stream
+(x^31 + x^28 + 1) is shifted into every chain, each chain delayed as if the
+eight were one chain in the file's order, and at each of the last 32 falling
+clock edges the bench reads every listed flop's ``QN`` by hierarchical
+reference into the netlist. Each flop's 32 samples must equal the window that
+its place and inversion parity in the file predict. Every 32-bit window of
+the stream is unique, never the inverse of another and never constant, so a
+flop out of its place, with the wrong parity, not shifting or unknown fails.
+The check counts the flops that match (``scan_flops_in_order``), and only
+the inversion parity of each flop is checked, not the count itself.
 
 Clock skew
 ~~~~~~~~~~
@@ -426,6 +438,7 @@ Figure                          Input                                           
 ``slvt_share_pct``              synthesized netlist                                15.3
 ``slvt_share_pct``              placed database                                    9.2
 ``scan_chains_passing``         stitched database, 8 chains of 1,677 flops         8
+``scan_flops_in_order``         run 11's tree database, chains stitched by leaf    13,416 of 13,416
 ``clock_skew_ps_<corner>``      no flow clock tree yet                             not run
 ==============================  =================================================  ==========
 
@@ -452,6 +465,9 @@ Check            Broken input                                          Result
                  cell renamed to ``_SL``
 ``scan-shift``   own netlist of 40 scan flops in 8 chains, with        7 of 8, chain 3 returns no
                  the inverter in chain 3 replaced by a buffer          bit, status 1
+``scan-shift``   run 11's tree database with a copy of its chain       8 of 8 chains,
+                 file in which flops 200 and 1,400 of chain 3 are      13,414 of 13,416 flops in
+                 swapped                                               order, status 1
 ``skew``         the test tree above                                   skew and unclocked sinks
                                                                        missed, status 1
 ===============  ====================================================  ==============================

@@ -20,22 +20,29 @@ markers of sign-off's router checker, and the cell area), before the hold
 ECO. Run 9 is a tree stage alone on run 8's scan database, and run 10 a
 ``make signoff`` of the tree changes that were then taken back; run 10's row
 gives slack on the global routes before repair, and it stopped with
-congestion later in its global-route stage.
+congestion later in its global-route stage. Run 11 is the tree and
+global-route stages of the scan restitch on run 8's scan database, with the
+figures of the end of its global-route stage and the router's violations
+after its first pass. Run 12 is ``make signoff`` on a clean clone, with the
+sign-off figures of its routed database. Run 13 is run 12's commit from
+global placement through global routing at a placement density of 0.50.
 
-=====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
-Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC    Area um2  Record
-=====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
-1      2f0688b        placement (failed)   --      --       --      0         --     6,518     r01_untimed_refill.rst
-2      bdca97c        placement            +4.7    0        --      0         --     6,537     r02_trial_placement.rst
-3      bdca97c        global route         -15.3   -29.7    -2.2    0         --     9,060     r05_trial_clock_tree.rst
-4      c97ea3d        clock tree           -15.6   -31.2    -2.1    --        --     --        r05_trial_clock_tree.rst
-5      c97ea3d        global route         -53.7   --       -48.4   41        --     --        r06_branch_balance.rst
-6      c97ea3d        global route         +0.2    --       -17.3   0         --     9,108     r06_branch_balance.rst
-7      c97ea3d        global route         -44.5   -131.0   -32.2   0         --     9,609     r07_first_full_pass.rst
-8      c97ea3d        sign-off (routed)    -61.7   -2149    -23.9   0         3,705  9,465     r08_routed_signoff.rst
-9      c97ea3d        clock tree           -13.1   -21.6    -4.3    --        --     --        r09_tree_trials.rst
-10     c97ea3d        global route         -63.0   --       -44.0   failed    --     --        r09_tree_trials.rst
-=====  =============  ===================  ======  =======  ======  ========  =====  ========  ==========================
+=====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
+Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC     Area um2  Record
+=====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
+1      2f0688b        placement (failed)   --      --       --      0         --      6,518     r01_untimed_refill.rst
+2      bdca97c        placement            +4.7    0        --      0         --      6,537     r02_trial_placement.rst
+3      bdca97c        global route         -15.3   -29.7    -2.2    0         --      9,060     r05_trial_clock_tree.rst
+4      c97ea3d        clock tree           -15.6   -31.2    -2.1    --        --      --        r05_trial_clock_tree.rst
+5      c97ea3d        global route         -53.7   --       -48.4   41        --      --        r06_branch_balance.rst
+6      c97ea3d        global route         +0.2    --       -17.3   0         --      9,108     r06_branch_balance.rst
+7      c97ea3d        global route         -44.5   -131.0   -32.2   0         --      9,609     r07_first_full_pass.rst
+8      c97ea3d        sign-off (routed)    -61.7   -2149    -23.9   0         3,705   9,465     r08_routed_signoff.rst
+9      c97ea3d        clock tree           -13.1   -21.6    -4.3    --        --      --        r09_tree_trials.rst
+10     c97ea3d        global route         -63.0   --       -44.0   failed    --      --        r09_tree_trials.rst
+11     c97ea3d        detailed route       -5.9    -42.3    -9.3    0         29,182  8,654     r11_leaf_restitch.rst
+13     c97ea3d        global route         -18.4   -92.7    +0.0    0         --      8,746     r13_place_density.rst
+=====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 
 Runs of the function checks:
 
