@@ -29,7 +29,7 @@ signoff:
 	$(MAKE) --no-print-directory gds handoff
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory checks SKEW_SPEF=$(BUILD)/flow/handoff/cluster_icache.spef || status=1; \
+	$(MAKE) --no-print-directory -k checks SKEW_SPEF=$(BUILD)/flow/handoff/cluster_icache.spef || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 

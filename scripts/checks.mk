@@ -23,8 +23,11 @@ slvt:
 scan-shift:
 	scripts/scan_shift.sh $(SCAN_DB) $(SCAN_CHAINS)
 
+# both corners, even when the first misses
 skew:
-	scripts/skew_report.tcl slow $(SKEW_DB) $(SKEW_SPEF)
-	scripts/skew_report.tcl fast $(SKEW_DB) $(SKEW_SPEF)
+	@status=0; \
+	scripts/skew_report.tcl slow $(SKEW_DB) $(SKEW_SPEF) || status=1; \
+	scripts/skew_report.tcl fast $(SKEW_DB) $(SKEW_SPEF) || status=1; \
+	exit $$status
 
 checks: xcheck slvt scan-shift skew
