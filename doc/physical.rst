@@ -295,7 +295,9 @@ Detailed routing reads ``groute.odb``, checks antennas again and repairs them
 with a second detailed route where needed. In run 8 the router's first pass
 took 48 minutes on 8 threads and left 30,116 violations, and its second pass
 ran at about 70 minutes, so the route stage's detailed route stops after its
-third pass and what is left stands as routing misses in sign-off.
+third pass and what is left stands as routing misses in sign-off. In run 12,
+on 14 threads, the three passes took 37, 47 and 39 minutes and left 28,905,
+6,500 and 5,135 violations.
 
 The rows are filled with the platform's plain filler cells. Decap cells carry
 M1 obstructions that can meet wires that are already routed, so they are not

@@ -431,16 +431,26 @@ scan flop. A sink that receives no rising clock is counted as a miss.
 Results on the current design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==============================  =================================================  ==========
-Figure                          Input                                              Value
-==============================  =================================================  ==========
-``xcheck_unknown_outputs``      RTL                                                0
-``slvt_share_pct``              synthesized netlist                                15.3
-``slvt_share_pct``              placed database                                    9.2
-``scan_chains_passing``         stitched database, 8 chains of 1,677 flops         8
-``scan_flops_in_order``         run 11's tree database, chains stitched by leaf    13,416 of 13,416
-``clock_skew_ps_<corner>``      no flow clock tree yet                             not run
-==============================  =================================================  ==========
+The figures are run 12's (``make signoff``), except where another run is named.
+
+==================================  =================================================  ================
+Figure                              Input                                              Value
+==================================  =================================================  ================
+``xcheck_unknown_outputs``          RTL                                                0
+``slvt_share_pct``                  synthesized netlist                                17.3
+``slvt_share_pct``                  placed database                                    11.0
+``scan_chains_passing``             routed database, 8 chains of 1,677 flops           8
+``scan_flops_in_order``             routed database                                    13,416 of 13,416
+``clock_skew_ps_slow``              routed database, hand-off parasitics               93.5 (missed)
+``clock_skew_ps_fast``              routed database, hand-off parasitics               72.4 (missed)
+``clock_latency_ps_slow``           routed database, hand-off parasitics               527.6
+``clock_latency_ps_fast``           routed database, hand-off parasitics               320.9
+``port_register_spread_ps_slow``    routed database, hand-off parasitics               35.0 (missed)
+``port_register_spread_ps_fast``    routed database, hand-off parasitics               17.6
+==================================  =================================================  ================
+
+The skew figures count the eight macro clock pins, which the clock balance
+places about 40 ps ahead of the registers (Physical design, Clock tree).
 
 The skew script was tried on a copy of an earlier placed database given a tree
 by a plain ``clock_tree_synthesis`` below ``build/checks``. It reported 209.5

@@ -5,7 +5,7 @@ Each row is a run that decided something. Slack is in picoseconds, for the
 flow's SDC at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of
 setup uncertainty, clocks ideal until the clock tree exists, and hold at the
 fast corner. Area is the standard-cell area, macros excluded, from synthesis
-for runs 1 and 2, after the tree for runs 3 and 6, and after routing for run 8. A dash means that the
+for runs 1 and 2, after the tree for runs 3 and 6, after global routing for runs 7, 11 and 13, and after routing for runs 8 and 12. A dash means that the
 stage was not reached or the figure was not taken. Runs 5 and 6 are trials on
 run 4's databases: run 5 is run 4's tree routed globally with the new layer
 capacities (slack on the global routes before repair), and run 6 is the
@@ -41,6 +41,7 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 9      c97ea3d        clock tree           -13.1   -21.6    -4.3    --        --      --        r09_tree_trials.rst
 10     c97ea3d        global route         -63.0   --       -44.0   failed    --      --        r09_tree_trials.rst
 11     c97ea3d        detailed route       -5.9    -42.3    -9.3    0         29,182  8,654     r11_leaf_restitch.rst
+12     c97ea3d        sign-off (routed)    -80.9   -1322    -9.9    0         3,665   8,512     r12_signoff_leaf_chains.rst
 13     c97ea3d        global route         -18.4   -92.7    +0.0    0         --      8,746     r13_place_density.rst
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 

@@ -9,64 +9,63 @@ the L2 channel sit around the slices. The block is one flat ASAP7 level with
 one clock at 943 ps (1.06 GHz), built with OpenROAD-flow-scripts synthesis and
 the project's own Tcl stages.
 
-![cluster_icache routed, run 8](runs/layout.png)
+![cluster_icache routed, run 12](runs/layout.png)
 
-The picture is run 8's routed database (`final.odb`, after detailed routing
-and fill, before the hold ECO), made by `make picture PICTURE_DB=...`
-(scripts/layout_picture.sh). The five light blocks are the eight macros in
-their row across the middle, back to back between neighbouring slices; the
-logic lies in the channels, the north and south bands and the east column.
+The picture is run 12's routed database (`eco.odb`, after detailed routing
+and fill; its hold ECO changed nothing), made by `make picture
+PICTURE_DB=...` (scripts/layout_picture.sh). The five light blocks are the
+eight macros in their row across the middle, back to back between
+neighbouring slices; the logic lies in the channels, the north and south
+bands and the east column.
 
 ## Targets and results
 
 Figures name their run; the runs are described in runs/ (runs/runs.rst).
-Run 8 is `make signoff` on a clean clone of commit `c78e84f` (RTL `c97ea3d`),
-resumed at detailed routing with the scripts of `c7bf846` and, from the
-hold ECO on, `17ac3f0` (runs/r08_routed_signoff.rst); its flow figures
-through global routing equal run 7's. Sign-off figures come from `signoff run` on run 8's routed database
-before the hold ECO (build folder of the clone, `-D flow=...`, see the
-sign-off section). The function figures come from run F4 and the CI dry runs.
-This is a flat block, so flat timing is its sign-off timing. Flow figures
-are the flow's own, with the flow SDC (`scan_enable` free) and estimated
-parasitics.
+Run 12 is `make signoff` on a clean clone of commit `07c72db` (RTL
+`c97ea3d`), resumed from global routing at `8306fb1` and from the hold ECO
+at `9a91ae7`, the earlier stages' stamps unchanged
+(runs/r12_signoff_leaf_chains.rst). Its sign-off figures come from the
+`signoff run` inside it, at commit `9a91ae7`, and its flow figures from the
+stages of the commits named. The function figures come from run F4 and the CI dry runs. This
+is a flat block, so flat timing is its sign-off timing. Flow figures are the
+flow's own, with the flow SDC (`scan_enable` free) and estimated or
+extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | >= 4,000 fetches per 1,000 cycles | 4,000 | F4, CI |
-| Latency, uncontended, request pin to response pin | <= 7 cycles | 6 | F4, CI |
-| Line and branch coverage | 90% | 100%, 100% | F4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | F4 |
-| Control outputs known after reset (four-state) | 0 unknown | 0 | project check |
-| Cells after synthesis | about 50,000 planned | 36,863 | run 2 |
+| Throughput, workload run | >= 4,000 fetches per 1,000 cycles | 4,000 | F4, CI, 12 |
+| Latency, uncontended, request pin to response pin | <= 7 cycles | 6 | F4, CI, 12 |
+| Line and branch coverage | 90% | 100% (292 lines), 100% (72 branches) | F4, 12 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (F4); 30 of 30 with one more proved equivalent, 20 of 20 (12) | F4, 12 |
+| Control outputs known after reset (four-state) | 0 unknown | 0 | 12 |
+| Cells after synthesis | about 50,000 planned | 36,845 | 12 |
 | `LINES_PER_SLICE` | 32 or 64, nearest 50,000 cells | 64 | r00 |
-| Setup, `func`, SS, placed, ideal clock | WNS >= -47 ps at placement | +4.7 ps, TNS 0 | run 2 |
-| Utilisation of the macro-free core | 50% | 49.96% planned; 54.9% after the tree, 58.1% after global routing (hold and delay buffers, missed) | runs 7, 8 |
-| Aspect ratio, west to east | about 1.5:1 | 1.500 (204.066 x 136.080 um core) | run 7 |
-| A0 die area | fixed at RTL freeze | 29,257.4 um2 (208.386 x 140.400 um) | run 7 |
-| SLVT share | <= 32% of cells | 15.3% synthesis, 9.2% placed | run 2, project check |
-| Scan chains, balanced, shift simulation | 8 chains within one flop | 8 chains of 1,677 flops, 8 of 8 pass | run 3, project check |
-| Clock skew, SS and FF (flow estimate after the tree) | 40 ps | 48.6 ps (missed), 30.2 ps | runs 7, 8 |
-| Port registers about the mean arrival after the tree, SS and FF | within 30 ps | -15.2 to +22.6 ps, -12.5 to +13.5 ps | runs 7, 8 |
-| Clock skew on the global routes before repair, SS and FF | 40 ps | 73.7 ps, 58.9 ps (missed) | runs 7, 8 |
-| Global route overflow | 0 | 0 | runs 7, 8 |
-| Setup and hold at the end of the global-route stage, flow SDC | >= 0 | -44.5 ps (TNS -131 ps), -32.2 ps (TNS -2,440 ps), missed | runs 7, 8 |
-| Clock skew at the end of the global-route stage, SS and FF | 40 ps | 89.7 ps, 79.1 ps (missed) | runs 7, 8 |
-| Detailed routing violations | 0 | 5,195 after the router's third pass; 3,705 markers by sign-off's own checker (missed) | run 8 |
-| Setup, `func`, sign-off, routed, SS | >= 0 | -61.7 ps, 192 endpoints, TNS -2,149 ps (missed) | run 8 |
-| Hold, `func` and `shift`, sign-off, routed, SS / TT / FF | >= 0 | -15.3 / -20.2 / -23.9 ps; 6 / 82 / 195 endpoints (missed) | run 8 |
-| Setup, `shift` (scan_clk, 10 ns), SS | >= 0 | met | run 8 |
-| Clock pin slew at TT (sign-off) | <= 60 ps | 151.2 ps, 39 of 13,416 pins over (missed) | run 8 |
-| Port registers about the mean arrival (sign-off), every corner | within 30 ps | met | run 8 |
-| Liberty slew limit (sign-off), SS / FF | <= 320 ps | 104 / 11 pins over (missed) | run 8 |
-| LVS (traced metal to cell pins) | clean | 217 shorts (missed) | run 8 |
-| Logic equivalence, synthesised to routed netlist | proved | proved (scan_enable = 0) | run 8 |
-| Gate-level simulation, routed netlist | all runs pass | 0 of 12 (the bench's own scan_out check, since taken out) | run 8 |
-| Static IR drop | <= 3% per rail | not measured (workload run failed, as above) | run 8 |
-| DRC (the flow's KLayout deck, 63 of 315 windows) | clean | 139 markers of 8 rules that stock blocks don't break (missed) | run 8 |
-| Structure (no unread input or other fault unless listed) | clean | 20 unread fetch address bits 4:0 (ignored by the specification), listed since; passes in a run of that check alone | run 8 |
-| RTL against the routed netlist | proved | passed; 32 of 42,336 compare points (macro `ce_in`) on 20,000 random cycles | run 8 |
-| Cell area after routing, macros excluded | -- | 9,464.7 um2, 57.2% of the macro-free core | run 8 |
-| Hold ECO, flow figures on the extracted routes | -- | 601 pins to mend, 157 short of setup room, 852 buffers; setup -61.7 to -70.0 ps, hold -39.2 to -35.4 ps; router violations 5,195 to 8,181 after its one pass (not signed off) | run 8 |
+| Setup, `func`, SS, placed, ideal clock | WNS >= -47 ps at placement | 0.0 ps, TNS 0 | 12 |
+| Utilisation of the macro-free core | 50% | 47.4% placed; 51.5% after routing (sign-off cell area 8,512.4 um2) | 12 |
+| Aspect ratio, west to east | about 1.5:1 | 1.500 (204.066 x 136.080 um core) | 12 |
+| A0 die area | fixed at RTL freeze | 29,257.4 um2 (208.386 x 140.400 um) | 7, 12 |
+| SLVT share | <= 32% of cells | 17.3% synthesis, 11.0% placed | 12 |
+| Scan chains, balanced, shift simulation | 8 chains within one flop | 8 chains of 1,677 flops; 8 of 8 return their pattern, 13,416 of 13,416 flops in order | 12 |
+| Clock skew, SS and FF (flow estimate after the tree) | 40 ps | 46.4 ps (missed), 31.6 ps | 11, 12 |
+| Clock skew at the end of the global-route stage, SS and FF | 40 ps | 63.1 ps, 40.7 ps (missed) | 12 |
+| Clock skew over registers and macro clock pins, routed, SS and FF (project check) | 40 ps | 93.5 ps, 72.4 ps (missed; the macros are clocked about 40 ps early on purpose) | 12 |
+| Port registers about the mean arrival, routed, SS and FF (project check) | within 30 ps | 35.0 ps (missed), 17.6 ps | 12 |
+| Global route overflow | 0 | 0 | 12 |
+| Setup and hold at the end of the global-route stage, flow SDC | >= 0 | -0.1 ps, -1.4 ps | 12 |
+| Detailed routing violations | 0 | 5,135 after the router's third pass; 3,665 markers by sign-off's own checker (missed) | 12 |
+| Setup, `func`, sign-off, routed, SS | >= 0 | -80.9 ps, 51 endpoints, TNS -1,322 ps (missed) | 12 |
+| Hold, `func` and `shift`, sign-off, routed, SS / TT / FF | >= 0 | -0.4 / -3.9 / -9.9 ps; 1 / 4 / 54 endpoints (missed) | 12 |
+| Setup, `shift` (scan_clk, 10 ns), SS | >= 0 | +6.487 ns | 12 |
+| Clock pin slew at TT (sign-off) | <= 60 ps | 96.3 ps, 19 of 13,416 pins over (missed) | 12 |
+| Port registers about the mean arrival (sign-off), every corner | within 47.2 ps | 35.0 ps at SS | 12 |
+| Liberty slew limit (sign-off), SS / TT / FF | <= 320 ps | 78 / 55 / 76 pins over (missed) | 12 |
+| LVS (traced metal to cell pins) | clean | 256 shorts (missed) | 12 |
+| DRC (the flow's KLayout deck) | clean | 234 markers of 12 rules that stock blocks don't break (missed) | 12 |
+| Logic equivalence, synthesised to routed netlist | proved | proved | 12 |
+| Gate-level simulation, synthesised and routed netlists | all runs pass | 12 of 12 each | 12 |
+| Power, workload at TT | -- | 81.9 mW | 12 |
+| Static IR drop, VDD and VSS | <= 3% per rail | 2.20%, 2.29% | 12 |
+| Structure, placement, macros, grid, crossings, SDC | clean | pass | 12 |
 
 ## Status
 
@@ -79,10 +78,12 @@ Closed: the specification, the interface specification and the design review
 table (doc/), the protocol model check (`make model`), the reference model and
 the testbench with the directed cases of the second plan review (R10 to R13),
 the full RTL at `LINES_PER_SLICE` = 64, the constraints of both modes, scan
-stitching, the clock tree with its branch balance, global routing without
-overflow, the project's four-state, SLVT and scan-shift checks, the
-`make signoff` target, and a first routed database of A0 with its GDS and a
-complete sign-off run on it.
+stitching with the chains stitched again by clock leaf after the tree, the
+clock tree with its branch balance, global routing without overflow, the
+project's four-state, SLVT, scan-shift (pattern and flop order), skew and
+floorplan checks, the `make signoff` target, and a routed database of A0
+with its GDS, hand-off views and a complete sign-off run, whose figures are
+recorded in runs/signoff.csv.
 
 Open: see the sign-off section below. The design is not signed off.
 
@@ -92,72 +93,60 @@ The sign-off is the machine's `signoff` command, configured in
 signoff/cluster_icache.toml with the specification's limits in
 signoff/cluster_icache.limits.toml. Only SIGNOFF PASS is signed off.
 
-The first complete sign-off run of a routed A0 ran on run 8's routed
-database (`final.odb` and its GDS, before the hold ECO), from the clone of
-run 8 at commit `17ac3f0`, with `signoff run signoff/cluster_icache.toml
--D flow=... -j 4` in 44 minutes (runs/r08_routed_signoff.rst). Its verdict
-is **SIGNOFF FAIL**: 18 checks passed; gatesim, structure, routing, power,
-ir, drc, lvs, slack, clocks, electrical and record failed; frozen, antenna,
-rebuilt, levels and faults were not applicable. The run had no
-signoff/pending yet. Every miss now stands in signoff/pending with its figure
-and cause, except structure: its 20 unread fetch address bits, which the
-specification ignores, are now listed under `[[allow]]`, and a run of that
-check alone on the same database passes. The bench no longer checks
-`scan_out`, whose check stopped every gate-level run of the routed netlist
-and the workload of the power and IR checks; gatesim, power and IR have not
-run since.
+Run 12's `make signoff` ran every group on the routed A0, with
+`SIGNOFF_FLAGS=--record`, in about 20 minutes on 8 threads. Its verdict is
+**SIGNOFF FAIL**: 19 checks passed; routing, drc, lvs, slack, clocks and
+electrical failed on items of signoff/pending (open); gatesim, power, ir and
+record failed only because their pending rows of run 8 no longer matched a
+failure, and those rows were removed; frozen, antenna, rebuilt, levels and
+faults were not applicable. Each remaining miss stands in signoff/pending
+with its figure and cause, and the project's checks that missed (skew and
+the port-register spread) stand there under keys without a colon.
 
 Worst slack of that run, by mode and corner (ns; setup, hold):
 
 | Mode | SS | TT | FF |
 |---|---|---|---|
-| `func` (core_clk, 0.943 ns) | -0.0617, -0.0153 | +0.0840, -0.0202 | +0.1301, -0.0239 |
-| `shift` (scan_clk, 10 ns) | +6.4905, -0.0153 | +6.6059, -0.0202 | +6.6684, -0.0239 |
+| `func` (core_clk, 0.943 ns) | -0.0809, -0.0004 | +0.0991, -0.0039 | +0.1398, -0.0099 |
+| `shift` (scan_clk, 10 ns) | +6.4868, -0.0004 | +6.6006, -0.0039 | +6.6618, -0.0099 |
 
-Run 8's `make signoff` was stopped at 14:58, after the hold ECO, its GDS and
-part of the hand-off views, to leave the machine's cores to the sign-off run
-above and the CI run (runs/r08_routed_signoff.rst): `make signoff` has run
-from a clean checkout through the ECO stage, but not yet to its end.
+`make signoff` has run once from a clean checkout to its end (run 12), with
+the two resumptions above; it has not run uninterrupted from one commit.
 
 Open items, by class:
 
-- Routing: 5,195 violations remain after the route stage's three router
-  passes, and LVS finds 217 shorts among them. The logic bands north and
-  south of the macro row are up to 93% full in 10 um tiles, about 13,000 of
-  the 62,302 instances being scan-link hold buffers; run 8's first router
-  pass took 36 to 48 minutes. Next step: re-stitch the scan chains after the
-  tree so that most links stay within one clock leaf (11,542 of 13,408 links
-  now join flops of different leaves, where the derates of both clock paths
-  add to the hold requirement), then route without a pass limit.
-- Timing (sign-off, routed): setup -61.7 ps at SS in `func` (into a data
-  macro's `ce_in`), hold -23.9 ps at FF in both modes (inputs from
-  `l2_fill_data` into the fill unit's data register, whose clock leaf is
-  late), Liberty slew over 320 ps on 104 pins at SS.
-- Clock tree: clock pin slew up to 151.2 ps at TT against 60 ps (39 pins),
-  skew 48.6 ps after the tree and 89.7 ps at the end of global routing
-  against 40 ps (flow figures). Runs 9 and 10 fixed the slew on placement
-  parasitics but widened the skew on the global routes and were taken back
-  (runs/r09_tree_trials.rst).
-- Hold ECO: the stage exists (flow/eco.tcl), but its one router pass worked
-  the whole die again for 36 minutes in run 8 and left 8,181 violations
-  against the 5,195 it started from, and 157 of its 601 pins had too little
-  setup room. Its result has not been signed off.
-- Power and IR drop: not measured, since the workload run on the routed
-  netlist failed on the bench's `scan_out` check (taken out since).
-- Area: 58.1% of the macro-free core after global routing against the 50%
-  that the outline was sized for (scan-link hold and clock delay buffers).
-- Not run: B0, and the project's skew and scan-shift checks on the routed
-  database (`make signoff` did not reach them).
+- Routing: 5,135 violations remain after the route stage's three router
+  passes (3,665 markers by sign-off's checker), with 256 LVS shorts and 234
+  DRC markers among them. They lie mostly where the north and south bands
+  are fullest: slice 1's south and slice 2's north tag arrays, 75 to 84% in
+  10 um tiles, with one clock gate and tree buffers for each set and way.
+  Stitching the chains by leaf cut the bulk scan-link hold buffers from
+  12,984 (run 8) to 1,627 (run 12), but not the router's first-pass
+  violations (28,905 against 30,116). A placement density of 0.50 (run 13) emptied the bands
+  but raised the skew on the global routes to 121 ps. Next: a tree that
+  serves a spread placement, then routing without a pass limit.
+- Timing (sign-off, routed): setup -80.9 ps at SS into slice 1's west data
+  macro (`ce_in`, 51 endpoints), hold -9.9 ps at FF (54 endpoints, the
+  refill data behind `l2_fill_data`), Liberty slew over 320 ps on 78 pins at
+  SS. The flow saw -0.1 ps of setup on the global routes and -80.9 ps on the
+  extracted routes.
+- Hold ECO: it found 144 pins on the extracted routes and, since the routed
+  database has router violations, left them (its router pass would work the
+  whole die again, as in run 8).
+- Clock tree: clock pin slew up to 96.3 ps at TT against 60 ps (19 pins);
+  skew 46.4 ps after the tree, 63.1 ps at the end of global routing and
+  93.5 ps on the routed database over registers and macros, against 40 ps;
+  port registers up to 35.0 ps from the mean at SS against 30 ps.
+- Not run: B0.
 - Weaknesses: the power feed points in signoff/cluster_icache.toml are typed
-  for the A0 outline; check_floorplan prints its own table rather than
-  sign-off figures; the scan check does not compare flop order with the chain
-  file; the fakeram has no layout on this machine, so the macros are empty
-  cells in any GDS; the scan-link hold step is written both in flow/cts.tcl
-  and in flow/scan_hold.tcl, and flow/clock_balance.tcl walks the tree in two
-  procedures of the same shape (both folded in `647c706` and taken back with
-  the tree changes, so that run 8 kept its tree stage);
-  a mutant of the RTL's `scan_out` tie-off would survive now that the bench
-  does not check it; the route stage's pass limit leaves violations by design.
+  for the A0 outline; the sign-off configuration names the synthesised
+  netlist by its path in build/, not through `flow`; the fakeram has no
+  layout on this machine, so the macros are empty cells in any GDS;
+  flow/clock_balance.tcl walks the tree in two procedures of the same shape;
+  a mutant of the RTL's `scan_out` tie-off would survive, since the bench
+  does not check it; the route stage's pass limit leaves violations by
+  design; the scan check compares the inversion parity of each flop, not
+  its inversion count.
 
 ## Tools
 
@@ -177,6 +166,7 @@ from Debian's packages.
 | `make synth`, `floorplan`, `pdn`, `global`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `gds` | the flow stages, each saving a database in build/flow |
 | `make handoff` | abstract LEF, parasitics, SDC, a Liberty timing model for each corner, netlist, DEF and GDS in build/flow/handoff |
 | `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, `signoff run` of every check (build/signoff/full), the project's checks and the floorplan check |
+| `make signoff SIGNOFF_FLAGS=--record` | the same, and the run's main figures written to runs/signoff.csv for sign-off's record check |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make checks` | the project's own checks: four-state reset, SLVT share, scan shift, skew |
 | `make picture` | the layout picture, from a database (`PICTURE_DB`, default the routed one after the hold ECO) |
