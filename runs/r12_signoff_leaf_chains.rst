@@ -42,7 +42,12 @@ Gatesim, power, IR and record failed only on their own pending rows
 ("nothing fails under the pending row ... remove the row"): every gate-level
 run of the synthesised and the routed netlist passed, the workload's power
 and both rails' drop were within their limits, and ``--record`` wrote
-runs/signoff.csv. The rows were removed after the run.
+runs/signoff.csv. The rows were removed after the run. The same ``signoff
+run`` repeated in the clone at ``f11bd49``, with the new rows and the
+recorded file, on the same databases (19.5 minutes, 8 threads), gave the
+same figures and::
+
+   SIGNOFF OPEN cluster_icache (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 =====================================================  ==================  ==================
 Figure                                                 Run 8               Run 12

@@ -103,6 +103,14 @@ faults were not applicable. Each remaining miss stands in signoff/pending
 with its figure and cause, and the project's checks that missed (skew and
 the port-register spread) stand there under keys without a colon.
 
+The same `signoff run` was then repeated in run 12's clone at commit
+`f11bd49` (the pending rows renewed, runs/signoff.csv committed), on the
+same databases, in 19.5 minutes on 8 threads. Its verdict is **SIGNOFF
+OPEN**: 23 checks passed, record included; routing, drc, lvs, slack, clocks
+and electrical are open, each with every failing item on signoff/pending;
+frozen, antenna, rebuilt, levels and faults were not applicable. Its
+figures equal those of the first run.
+
 Worst slack of that run, by mode and corner (ns; setup, hold):
 
 | Mode | SS | TT | FF |
