@@ -26,6 +26,10 @@ figures of the end of its global-route stage and the router's violations
 after its first pass. Run 12 is ``make signoff`` on a clean clone, with the
 sign-off figures of its routed database. Run 13 is run 12's commit from
 global placement through global routing at a placement density of 0.50.
+Runs 14 and 15 are the router's first pass alone on run 13's global routes
+and on run 12's tree with higher capacity reductions on M2 and M3, with the
+figures of the end of their global-route stages and the router's count after
+its first pass.
 
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC     Area um2  Record
@@ -43,6 +47,8 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 11     c97ea3d        detailed route       -5.9    -42.3    -9.3    0         29,182  8,654     r11_leaf_restitch.rst
 12     c97ea3d        sign-off (routed)    -80.9   -1322    -9.9    0         3,665   8,512     r12_signoff_leaf_chains.rst
 13     c97ea3d        global route         -18.4   -92.7    +0.0    0         --      8,746     r13_place_density.rst
+14     c97ea3d        first router pass    -18.4   -92.7    +0.0    0         31,052  8,746     r14_router_trials.rst
+15     c97ea3d        first router pass    -36.4   -167.6   +0.0    0         26,159  8,661     r14_router_trials.rst
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 
 Runs of the function checks:

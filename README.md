@@ -130,9 +130,16 @@ Open items, by class:
   10 um tiles, with one clock gate and tree buffers for each set and way.
   Stitching the chains by leaf cut the bulk scan-link hold buffers from
   12,984 (run 8) to 1,627 (run 12), but not the router's first-pass
-  violations (28,905 against 30,116). A placement density of 0.50 (run 13) emptied the bands
-  but raised the skew on the global routes to 121 ps. Next: a tree that
-  serves a spread placement, then routing without a pass limit.
+  violations (28,905 against 30,116). A placement density of 0.50 (runs 13 and 14) emptied the
+  bands but raised the skew on the global routes to 121 ps and did not lower
+  the router's first-pass count (31,052); higher capacity reductions on M2
+  and M3 (run 15) lowered it by a tenth (26,159) for 36 ps of setup on the
+  global routes. Run 12's markers crowd at
+  `AO221x1` (a marker nearest to 51% of its instances), the clock gates
+  (45%) and the tree's `BUFx12` (20%) in the tag arrays, and 949 of their
+  7,133 net names are clock nets (runs/r14_router_trials.rst). Next: those
+  cells' pin access and the clock nets' double-spacing rule, then routing
+  without a pass limit.
 - Timing (sign-off, routed): setup -80.9 ps at SS into slice 1's west data
   macro (`ce_in`, 51 endpoints), hold -9.9 ps at FF (54 endpoints, the
   refill data behind `l2_fill_data`), Liberty slew over 320 ps on 78 pins at
