@@ -188,13 +188,31 @@ Clock tree
 ----------
 
 The macros' clock pins are taken off ``clk`` before the tree is built, because
-the tree builder would otherwise give them a tree of their own. The tree is
-built by OpenROAD's tree builder from the ``clk`` pin at the south centre, with
-``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT) and sink clustering. The tree builder
-treats the 383 clock gates as the sinks of the top tree and builds a subtree
-below each gate. The tree is estimated with M5's wire resistance (19 ohm/um)
-instead of the platform's clock default of 51 ohm/um, since the tree is routed
-on M4 to M7.
+the tree builder would otherwise give them a tree of their own.
+
+The trunk follows the plan (Specification, Clock tree) and is built before the
+tree builder runs (``flow/clock_trunk.tcl``). A root ``BUFx12`` stands by the
+``clk`` pin at the south centre and drives two trunk ``BUFx12`` in the middle
+of the south band, one west and one east of the centre. Each of them drives
+the branch ``BUFx12`` of three columns at the foot of the column in the south
+band: the west column, slice 0 and slice 1 from the west one, slice 2, slice 3
+and the east column from the east one. A slice's column runs from its west
+macro's west edge to its east macro's east edge, and the west and east columns
+take the rest of the core. Every sink of ``clk`` (the clock gates and a few
+ungated registers) is moved to the branch net of the column it stands in. A
+column with no sink of its own gets no branch buffer: on run 12's scan
+database the east column has none, since the return crossbar's registers hang
+on clock gates that stand in slice 3's column. The trunk's buffers are fixed
+while the tree builder runs, which would otherwise move each branch buffer to
+the middle of its sinks, and are released after it.
+
+The tree builder then builds the trees below these nets with ``BUFx4``,
+``BUFx8`` and ``BUFx12`` (LVT) and sink clustering: a tree on each trunk net,
+which balances the branch buffers against each other, and below each branch a
+tree up its column to the clock gates, which it treats as sinks, with a
+subtree below each gate. The tree is estimated with M5's wire resistance
+(19 ohm/um) instead of the platform's clock default of 51 ohm/um, since the
+tree is routed on M4 to M7.
 
 The tree builder balances the gated branches only coarsely. On run 4 the mean
 arrival of the registers behind one gate ranged from 363 to 512 ps at the slow
@@ -243,12 +261,6 @@ arrival, at both corners. The stage reports the latency of every register and
 of the port registers against the mean, and the clock arrival at each macro.
 Port registers are the first registers behind every input except ``clk`` and
 ``scan_enable``, and the last registers ahead of every output.
-
-The plan's trunk along the south band, with a branch up each channel and
-column, is not built as such. The tree builder's top tree starts at the same
-root at the south centre and reaches the clock gates by its own clustering.
-A hand-built trunk would still leave the gated branches to the balance above,
-which sets the skew.
 
 Runs 9 and 10 tried three changes to the balance (commit ``647c706``): a
 leaf's chain ahead of the tree buffer that drives it, so that the registers

@@ -24,10 +24,15 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
-# tree
+# trunk, then the tree builder's trees below it
+source [file join [file dirname [info script]] clock_trunk.tcl]
+set trunk [clock_trunk::build $block $clock_net]
+detailed_placement
+clock_trunk::fix $trunk
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 detailed_placement
+clock_trunk::release $trunk
 
 # macros on the register tree
 # Each macro's clock pin goes on the ungated tree net whose driver is nearest,

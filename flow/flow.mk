@@ -44,7 +44,7 @@ $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/global.stamp $(FLOW_ROOT)/flow/place.tcl FO
 	$(flow_hash)
 $(FLOW_OUT)/scan.stamp: $(FLOW_OUT)/place.stamp $(addprefix $(FLOW_ROOT)/flow/,scan.tcl scan_trace.tcl) FORCE
 	$(flow_hash)
-$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/scan.stamp $(addprefix $(FLOW_ROOT)/flow/,cts.tcl clock_balance.tcl corners.tcl clock_report.tcl scan_restitch.tcl scan_trace.tcl scan_hold.tcl) FORCE
+$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/scan.stamp $(addprefix $(FLOW_ROOT)/flow/,cts.tcl clock_trunk.tcl clock_balance.tcl corners.tcl clock_report.tcl scan_restitch.tcl scan_trace.tcl scan_hold.tcl) FORCE
 	$(flow_hash)
 $(FLOW_OUT)/groute.stamp: $(FLOW_OUT)/cts.stamp $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl scan_hold.tcl) FORCE
 	$(flow_hash)
