@@ -212,7 +212,18 @@ which balances the branch buffers against each other, and below each branch a
 tree up its column to the clock gates, which it treats as sinks, with a
 subtree below each gate. The tree is estimated with M5's wire resistance
 (19 ohm/um) instead of the platform's clock default of 51 ohm/um, since the
-tree is routed on M4 to M7.
+tree is routed on M4 to M7. The trunk's nets are named apart from its buffers
+(``clock_trunk_net``, ``clock_branch_net_N``): in run 18 each net took its
+driver's name, and the written netlist declared seven names twice, which
+every Verilog reader of sign-off and of the scan check refused.
+
+The tree builder by default puts a rule of double width and spacing on the
+upper nets of each tree it builds (781 of run 12's 3,848 clock nets). The
+flow builds the tree without it (``-apply_ndr none``): on run 18's scan
+database with no rule (run 20), the router's first pass left 20,559
+violations in 11 minutes on 8 threads at 9.9 GB, against 32,014 in 45
+minutes on 12 threads at 21.9 GB with the rule (run 18). Clock nets are then
+routed at the plain width and spacing like any signal.
 
 The tree builder balances the gated branches only coarsely. On run 4 the mean
 arrival of the registers behind one gate ranged from 363 to 512 ps at the slow
@@ -309,7 +320,9 @@ took 48 minutes on 8 threads and left 30,116 violations, and its second pass
 ran at about 70 minutes, so the route stage's detailed route stops after its
 third pass and what is left stands as routing misses in sign-off. In run 12,
 on 14 threads, the three passes took 37, 47 and 39 minutes and left 28,905,
-6,500 and 5,135 violations.
+6,500 and 5,135 violations. In run 18, with the clock trunk, on 12 threads,
+they took 45, 64 and 51 minutes (26.2 GB at the peak) and left 32,014, 7,402
+and 6,351.
 
 The rows are filled with the platform's plain filler cells. Decap cells carry
 M1 obstructions that can meet wires that are already routed, so they are not

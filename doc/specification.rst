@@ -318,7 +318,8 @@ channel of about 10 um. The channel holds the lookup register, the macro-side
 logic, the slice output register and the macros' hold buffers. A slice is
 therefore 2 x 16.72 + 10 = 43.44 um wide, rounded up to the placement grid.
 Channel rows are shorter than the stock tap script serves, so the floorplan
-script places their taps.
+script places their taps. The tags of each slice sit in both bands next to its
+channel.
 
 Response buses leave the channels southward and run east in the south band on
 M2, M4 and M6, and over the macros on M6, since the macros block M1 to M4 only.

@@ -25,7 +25,12 @@ proc clock_trunk::buffer {block name x y} {
   return $inst
 }
 
+# A net never takes an instance's name: the written netlist would declare the
+# name twice in one module, which no Verilog reader takes.
 proc clock_trunk::drive {block inst name loads} {
+  if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    error "clock trunk: the name $name is taken"
+  }
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
@@ -116,7 +121,7 @@ proc clock_trunk::build {block clock_net} {
   [$root findITerm A] connect $clock_net
   set west [buffer $block clock_trunk_west $west_x $y]
   set east [buffer $block clock_trunk_east $east_x $y]
-  drive $block $root clock_trunk [list [$west findITerm A] [$east findITerm A]]
+  drive $block $root clock_trunk_net [list [$west findITerm A] [$east findITerm A]]
   # A column without a sink of its own (the east column's registers hang on
   # clock gates that stand west of it) gets no branch buffer.
   set branches {{} {}}
@@ -126,10 +131,10 @@ proc clock_trunk::build {block clock_net} {
     if {![llength $loads]} continue
     set inst [buffer $block clock_branch_$column [lindex $branch_x $column] $y]
     lset branches [expr {$column / 3}] [concat [lindex $branches [expr {$column / 3}]] [list [$inst findITerm A]]]
-    drive $block $inst clock_branch_$column $loads
+    drive $block $inst clock_branch_net_$column $loads
   }
-  drive $block $west clock_trunk_west [lindex $branches 0]
-  drive $block $east clock_trunk_east [lindex $branches 1]
+  drive $block $west clock_trunk_west_net [lindex $branches 0]
+  drive $block $east clock_trunk_east_net [lindex $branches 1]
   return [concat [list $root $west $east] [lmap iterm [concat {*}$branches] {$iterm getInst}]]
 }
 

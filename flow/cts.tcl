@@ -29,7 +29,11 @@ source [file join [file dirname [info script]] clock_trunk.tcl]
 set trunk [clock_trunk::build $block $clock_net]
 detailed_placement
 clock_trunk::fix $trunk
-clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
+# The tree builder's default rule of double spacing on the upper nets of each
+# tree (781 of run 12's 3,848 clock nets) is not used: without it the router's
+# first pass left 20,559 violations in 11 minutes on 8 threads (run 20),
+# against 32,014 in 45 minutes on 12 threads with it (run 18).
+clock_tree_synthesis -apply_ndr none -sink_clustering_enable -balance_levels -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 detailed_placement
 clock_trunk::release $trunk
