@@ -431,23 +431,26 @@ scan flop. A sink that receives no rising clock is counted as a miss.
 Results on the current design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures are run 12's (``make signoff``), except where another run is named.
+The figures are run 12's and run 18's (``make signoff``, run 18 with the
+clock trunk). In run 18 the scan shift check could not compile the routed
+netlist, which declared seven names twice (runs/r18_signoff_trunk.rst), and
+counts as failed.
 
-==================================  =================================================  ================
-Figure                              Input                                              Value
-==================================  =================================================  ================
-``xcheck_unknown_outputs``          RTL                                                0
-``slvt_share_pct``                  synthesized netlist                                17.3
-``slvt_share_pct``                  placed database                                    11.0
-``scan_chains_passing``             routed database, 8 chains of 1,677 flops           8
-``scan_flops_in_order``             routed database                                    13,416 of 13,416
-``clock_skew_ps_slow``              routed database, hand-off parasitics               93.5 (missed)
-``clock_skew_ps_fast``              routed database, hand-off parasitics               72.4 (missed)
-``clock_latency_ps_slow``           routed database, hand-off parasitics               527.6
-``clock_latency_ps_fast``           routed database, hand-off parasitics               320.9
-``port_register_spread_ps_slow``    routed database, hand-off parasitics               35.0 (missed)
-``port_register_spread_ps_fast``    routed database, hand-off parasitics               17.6
-==================================  =================================================  ================
+==================================  =================================================  ================  ================
+Figure                              Input                                              Run 12            Run 18
+==================================  =================================================  ================  ================
+``xcheck_unknown_outputs``          RTL                                                0                 0
+``slvt_share_pct``                  synthesized netlist                                17.3              17.3
+``slvt_share_pct``                  placed database                                    11.0              11.0
+``scan_chains_passing``             routed database, 8 chains of 1,677 flops           8                 not compiled
+``scan_flops_in_order``             routed database                                    13,416 of 13,416  not compiled
+``clock_skew_ps_slow``              routed database, hand-off parasitics               93.5 (missed)     79.9 (missed)
+``clock_skew_ps_fast``              routed database, hand-off parasitics               72.4 (missed)     58.2 (missed)
+``clock_latency_ps_slow``           routed database, hand-off parasitics               527.6             596.7
+``clock_latency_ps_fast``           routed database, hand-off parasitics               320.9             353.3
+``port_register_spread_ps_slow``    routed database, hand-off parasitics               35.0 (missed)     26.2
+``port_register_spread_ps_fast``    routed database, hand-off parasitics               17.6              21.7
+==================================  =================================================  ================  ================
 
 The skew figures count the eight macro clock pins, which the clock balance
 places about 40 ps ahead of the registers (Physical design, Clock tree).

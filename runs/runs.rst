@@ -5,7 +5,7 @@ Each row is a run that decided something. Slack is in picoseconds, for the
 flow's SDC at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of
 setup uncertainty, clocks ideal until the clock tree exists, and hold at the
 fast corner. Area is the standard-cell area, macros excluded, from synthesis
-for runs 1 and 2, after the tree for runs 3 and 6, after global routing for runs 7, 11 and 13, and after routing for runs 8 and 12. A dash means that the
+for runs 1 and 2, after the tree for runs 3 and 6, after global routing for runs 7, 11, 13 and 20, at the end of the tree stage for run 17, and after routing for runs 8, 12 and 18. A dash means that the
 stage was not reached or the figure was not taken. Runs 5 and 6 are trials on
 run 4's databases: run 5 is run 4's tree routed globally with the new layer
 capacities (slack on the global routes before repair), and run 6 is the
@@ -29,7 +29,15 @@ global placement through global routing at a placement density of 0.50.
 Runs 14 and 15 are the router's first pass alone on run 13's global routes
 and on run 12's tree with higher capacity reductions on M2 and M3, with the
 figures of the end of their global-route stages and the router's count after
-its first pass.
+its first pass. Run 16 is ``make signoff`` of run 12's flow on a clean clone,
+stopped in its tree stage. Run 17 is the tree stage of the clock trunk on run
+12's scan database, with the figures of the end of the stage. Run 18 is
+``make signoff`` with the trunk, run once from a clean clone to its end, with
+the sign-off figures of its routed database. Run 19 is three global
+placements alone on run 12's power-grid database. Run 20 is run 18's tree
+and global-route stages without the clock nets' double-spacing rule, with
+the figures of the end of its global-route stage and the router's count
+after its first pass.
 
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC     Area um2  Record
@@ -49,6 +57,11 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 13     c97ea3d        global route         -18.4   -92.7    +0.0    0         --      8,746     r13_place_density.rst
 14     c97ea3d        first router pass    -18.4   -92.7    +0.0    0         31,052  8,746     r14_router_trials.rst
 15     c97ea3d        first router pass    -36.4   -167.6   +0.0    0         26,159  8,661     r14_router_trials.rst
+16     c97ea3d        tree (stopped)       --      --       --      --        --      --        r16_clock_trunk.rst
+17     c97ea3d        clock tree           -32.7   --       -3.8    --        --      8,681     r16_clock_trunk.rst
+18     c97ea3d        sign-off (routed)    -35.3   -687.5   -9.8    0         5,504   8,623     r18_signoff_trunk.rst
+19     c97ea3d        global placement     --      --       --      --        --      --        r19_slice_placement.rst
+20     c97ea3d        first router pass    +0.0    0        -0.4    0         20,559  8,773     r20_clock_rule.rst
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 
 Runs of the function checks:

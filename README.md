@@ -9,9 +9,9 @@ the L2 channel sit around the slices. The block is one flat ASAP7 level with
 one clock at 943 ps (1.06 GHz), built with OpenROAD-flow-scripts synthesis and
 the project's own Tcl stages.
 
-![cluster_icache routed, run 12](runs/layout.png)
+![cluster_icache routed, run 18](runs/layout.png)
 
-The picture is run 12's routed database (`eco.odb`, after detailed routing
+The picture is run 18's routed database (`eco.odb`, after detailed routing
 and fill; its hold ECO changed nothing), made by `make picture
 PICTURE_DB=...` (scripts/layout_picture.sh). The five light blocks are the
 eight macros in their row across the middle, back to back between
@@ -21,51 +21,59 @@ bands and the east column.
 ## Targets and results
 
 Figures name their run; the runs are described in runs/ (runs/runs.rst).
-Run 12 is `make signoff` on a clean clone of commit `07c72db` (RTL
-`c97ea3d`), resumed from global routing at `8306fb1` and from the hold ECO
-at `9a91ae7`, the earlier stages' stamps unchanged
-(runs/r12_signoff_leaf_chains.rst). Its sign-off figures come from the
-`signoff run` inside it, at commit `9a91ae7`, and its flow figures from the
-stages of the commits named. The function figures come from run F4 and the CI dry runs. This
-is a flat block, so flat timing is its sign-off timing. Flow figures are the
-flow's own, with the flow SDC (`scan_enable` free) and estimated or
-extracted parasitics.
+Run 18 is `make signoff` on a clean clone of commit `6a6a31a` (RTL
+`c97ea3d`), run once from the start to its end without a stop
+(runs/r18_signoff_trunk.rst). It is the first run with the clock trunk of
+the plan. Its netlist declared seven names twice (each trunk net took its
+buffer's name), so every sign-off check that reads the routed netlist in
+yosys or Icarus (rtl, structure, crossings, equivalence, gate-level
+simulation of the routed netlist, power and IR drop) and the project's scan
+shift check could not run, and sign-off found seven nets without
+parasitics. Commit `2117a90` names the nets apart and has not been run in
+full. For those items the table gives run 12's figures, from the flow before
+the trunk (run 12: `make signoff` on a clean clone of `07c72db`, resumed
+twice, runs/r12_signoff_leaf_chains.rst). The function figures come from run
+F4, the CI dry runs and run 18. This is a flat block, so flat timing is its
+sign-off timing. Flow figures are the flow's own, with the flow SDC
+(`scan_enable` free) and estimated or extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | >= 4,000 fetches per 1,000 cycles | 4,000 | F4, CI, 12 |
-| Latency, uncontended, request pin to response pin | <= 7 cycles | 6 | F4, CI, 12 |
-| Line and branch coverage | 90% | 100% (292 lines), 100% (72 branches) | F4, 12 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (F4); 30 of 30 with one more proved equivalent, 20 of 20 (12) | F4, 12 |
-| Control outputs known after reset (four-state) | 0 unknown | 0 | 12 |
-| Cells after synthesis | about 50,000 planned | 36,845 | 12 |
+| Throughput, workload run | >= 4,000 fetches per 1,000 cycles | 4,000 | F4, CI, 18 |
+| Latency, uncontended, request pin to response pin | <= 7 cycles | 6 | F4, CI, 18 |
+| Line and branch coverage | 90% | 100% (292 lines), 100% (72 branches) | F4, 18 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (F4); 30 of 30 with one more proved equivalent, 20 of 20 (12, 18) | F4, 12, 18 |
+| Control outputs known after reset (four-state) | 0 unknown | 0 | 18 |
+| Cells after synthesis | about 50,000 planned | 36,845 | 18 |
 | `LINES_PER_SLICE` | 32 or 64, nearest 50,000 cells | 64 | r00 |
 | Setup, `func`, SS, placed, ideal clock | WNS >= -47 ps at placement | 0.0 ps, TNS 0 | 12 |
-| Utilisation of the macro-free core | 50% | 47.4% placed; 51.5% after routing (sign-off cell area 8,512.4 um2) | 12 |
-| Aspect ratio, west to east | about 1.5:1 | 1.500 (204.066 x 136.080 um core) | 12 |
-| A0 die area | fixed at RTL freeze | 29,257.4 um2 (208.386 x 140.400 um) | 7, 12 |
-| SLVT share | <= 32% of cells | 17.3% synthesis, 11.0% placed | 12 |
-| Scan chains, balanced, shift simulation | 8 chains within one flop | 8 chains of 1,677 flops; 8 of 8 return their pattern, 13,416 of 13,416 flops in order | 12 |
-| Clock skew, SS and FF (flow estimate after the tree) | 40 ps | 46.4 ps (missed), 31.6 ps | 11, 12 |
-| Clock skew at the end of the global-route stage, SS and FF | 40 ps | 63.1 ps, 40.7 ps (missed) | 12 |
-| Clock skew over registers and macro clock pins, routed, SS and FF (project check) | 40 ps | 93.5 ps, 72.4 ps (missed; the macros are clocked about 40 ps early on purpose) | 12 |
-| Port registers about the mean arrival, routed, SS and FF (project check) | within 30 ps | 35.0 ps (missed), 17.6 ps | 12 |
-| Global route overflow | 0 | 0 | 12 |
-| Setup and hold at the end of the global-route stage, flow SDC | >= 0 | -0.1 ps, -1.4 ps | 12 |
-| Detailed routing violations | 0 | 5,135 after the router's third pass; 3,665 markers by sign-off's own checker (missed) | 12 |
-| Setup, `func`, sign-off, routed, SS | >= 0 | -80.9 ps, 51 endpoints, TNS -1,322 ps (missed) | 12 |
-| Hold, `func` and `shift`, sign-off, routed, SS / TT / FF | >= 0 | -0.4 / -3.9 / -9.9 ps; 1 / 4 / 54 endpoints (missed) | 12 |
-| Setup, `shift` (scan_clk, 10 ns), SS | >= 0 | +6.487 ns | 12 |
-| Clock pin slew at TT (sign-off) | <= 60 ps | 96.3 ps, 19 of 13,416 pins over (missed) | 12 |
-| Port registers about the mean arrival (sign-off), every corner | within 47.2 ps | 35.0 ps at SS | 12 |
-| Liberty slew limit (sign-off), SS / TT / FF | <= 320 ps | 78 / 55 / 76 pins over (missed) | 12 |
-| LVS (traced metal to cell pins) | clean | 256 shorts (missed) | 12 |
-| DRC (the flow's KLayout deck) | clean | 234 markers of 12 rules that stock blocks don't break (missed) | 12 |
-| Logic equivalence, synthesised to routed netlist | proved | proved | 12 |
-| Gate-level simulation, synthesised and routed netlists | all runs pass | 12 of 12 each | 12 |
-| Power, workload at TT | -- | 81.9 mW | 12 |
-| Static IR drop, VDD and VSS | <= 3% per rail | 2.20%, 2.29% | 12 |
-| Structure, placement, macros, grid, crossings, SDC | clean | pass | 12 |
+| Utilisation of the macro-free core | 50% | 47.4% placed; 52.2% after routing (sign-off cell area 8,623.3 um2) | 18 |
+| Aspect ratio, west to east | about 1.5:1 | 1.500 (204.066 x 136.080 um core) | 18 |
+| A0 die area | fixed at RTL freeze | 29,257.4 um2 (208.386 x 140.400 um) | 7, 18 |
+| SLVT share | <= 32% of cells | 17.3% synthesis, 11.0% placed | 18 |
+| Scan chains, balanced, shift simulation | 8 chains within one flop | 8 chains of 1,677 flops (18); 8 of 8 return their pattern, 13,416 of 13,416 flops in order (12); the shift simulation could not compile run 18's netlist | 12, 18 |
+| Clock skew, SS and FF (flow estimate after the tree) | 40 ps | 46.1 ps (missed), 41.2 ps (missed) | 18 |
+| Clock skew at the end of the global-route stage, SS and FF | 40 ps | 64.9 ps, 61.2 ps (missed) | 18 |
+| Clock skew over registers and macro clock pins, routed, SS and FF (project check) | 40 ps | 79.9 ps, 58.2 ps (missed; the macros are clocked about 40 ps early on purpose) | 18 |
+| Port registers about the mean arrival, routed, SS and FF (project check) | within 30 ps | 26.2 ps, 21.7 ps | 18 |
+| Global route overflow | 0 | 0 | 18 |
+| Setup and hold at the end of the global-route stage, flow SDC | >= 0 | -25.2 ps (scan_enable into a clock gate, a path of the flow SDC only), -1.2 ps | 18 |
+| Detailed routing violations | 0 | 6,351 after the router's third pass; 5,504 markers by sign-off's own checker (missed) | 18 |
+| Setup, `func`, sign-off, routed, SS | >= 0 | -35.3 ps, 67 endpoints, TNS -687.5 ps (missed) | 18 |
+| Hold, `func` and `shift`, sign-off, routed, SS / TT / FF | >= 0 | +3.4 / -2.1 / -9.8 ps; 0 / 2 / 61 endpoints (missed) | 18 |
+| Setup, `shift` (scan_clk, 10 ns), SS | >= 0 | +6.464 ns | 18 |
+| Clock pin slew at TT (sign-off) | <= 60 ps | 100.3 ps, 12 of 13,416 pins over (missed) | 18 |
+| Port registers about the mean arrival (sign-off), every corner | within 47.2 ps | 26.2 ps at SS | 18 |
+| Liberty slew limit (sign-off), SS / TT / FF | <= 320 ps | 72 / 41 / 77 pins over (missed) | 18 |
+| LVS (traced metal to cell pins) | clean | 224 shorts (missed) | 18 |
+| DRC (the flow's KLayout deck) | clean | 224 markers of 11 rules that stock blocks don't break (missed) | 18 |
+| Logic equivalence, synthesised to routed netlist | proved | proved (12); not run on run 18's netlist | 12 |
+| Gate-level simulation, synthesised and routed netlists | all runs pass | 12 of 12 each (12); synthesised netlist 12 of 12, routed netlist not run (18) | 12, 18 |
+| Power, workload at TT | -- | 81.9 mW (12); not run (18) | 12 |
+| Static IR drop, VDD and VSS | <= 3% per rail | 2.20%, 2.29% (12); not run (18) | 12 |
+| Structure, crossings | clean | pass (12); not run (18) | 12 |
+| Placement, macros, grid, SDC, exceptions, clocks' other items | clean | pass | 18 |
+| Parasitics of every loaded net | complete | 7 of 47,566 nets without (the trunk nets of the name clash) (missed) | 18 |
 
 ## Status
 
@@ -79,11 +87,11 @@ table (doc/), the protocol model check (`make model`), the reference model and
 the testbench with the directed cases of the second plan review (R10 to R13),
 the full RTL at `LINES_PER_SLICE` = 64, the constraints of both modes, scan
 stitching with the chains stitched again by clock leaf after the tree, the
-clock tree with its branch balance, global routing without overflow, the
-project's four-state, SLVT, scan-shift (pattern and flop order), skew and
-floorplan checks, the `make signoff` target, and a routed database of A0
-with its GDS, hand-off views and a complete sign-off run, whose figures are
-recorded in runs/signoff.csv.
+clock trunk along the south band with a branch up each column and the tree
+builder's trees below it, the branch balance, global routing without
+overflow, the project's four-state, SLVT, scan-shift (pattern and flop
+order), skew and floorplan checks, and the `make signoff` target, run once
+uninterrupted from a clean checkout (run 18).
 
 Open: see the sign-off section below. The design is not signed off.
 
@@ -93,65 +101,63 @@ The sign-off is the machine's `signoff` command, configured in
 signoff/cluster_icache.toml with the specification's limits in
 signoff/cluster_icache.limits.toml. Only SIGNOFF PASS is signed off.
 
-Run 12's `make signoff` ran every group on the routed A0, with
-`SIGNOFF_FLAGS=--record`, in about 20 minutes on 8 threads. Its verdict is
-**SIGNOFF FAIL**: 19 checks passed; routing, drc, lvs, slack, clocks and
-electrical failed on items of signoff/pending (open); gatesim, power, ir and
-record failed only because their pending rows of run 8 no longer matched a
-failure, and those rows were removed; frozen, antenna, rebuilt, levels and
-faults were not applicable. Each remaining miss stands in signoff/pending
-with its figure and cause, and the project's checks that missed (skew and
-the port-register spread) stand there under keys without a colon.
+Run 18's `make signoff FLOW_CORES=12 SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--record` ran from a clean clone of `6a6a31a` to its end in
+3 h 45 min: synthesis to the end of the tree 23 minutes, global routing 13,
+detailed routing 2 h 42 min, the ECO, GDS and hand-off views 8, `signoff
+run` 17 and the project's checks 2. Its verdict is **SIGNOFF FAIL**: 14
+checks passed; gatesim, equiv, rtl, structure, crossings, power and ir
+could not run (the routed netlist declares seven names twice), and
+parasitics failed on the same seven nets; routing, drc, lvs, slack, clocks
+and electrical are open, each failing item on signoff/pending; frozen,
+antenna, rebuilt, levels, faults and record were not applicable (the run
+wrote runs/signoff.csv, without power, whose check could not run). The
+project's skew check missed at both corners, and its scan shift check
+could not compile the netlist.
 
-The same `signoff run` was then repeated in run 12's clone at commit
-`f11bd49` (the pending rows renewed, runs/signoff.csv committed), on the
-same databases, in 19.5 minutes on 8 threads. Its verdict is **SIGNOFF
-OPEN**: 23 checks passed, record included; routing, drc, lvs, slack, clocks
-and electrical are open, each with every failing item on signoff/pending;
-frozen, antenna, rebuilt, levels and faults were not applicable. Its
-figures equal those of the first run.
-
-Worst slack of that run, by mode and corner (ns; setup, hold):
+Worst slack of run 18's sign-off, by mode and corner (ns; setup, hold):
 
 | Mode | SS | TT | FF |
 |---|---|---|---|
-| `func` (core_clk, 0.943 ns) | -0.0809, -0.0004 | +0.0991, -0.0039 | +0.1398, -0.0099 |
-| `shift` (scan_clk, 10 ns) | +6.4868, -0.0004 | +6.6006, -0.0039 | +6.6618, -0.0099 |
+| `func` (core_clk, 0.943 ns) | -0.0353, +0.0034 | +0.0975, -0.0021 | +0.1389, -0.0098 |
+| `shift` (scan_clk, 10 ns) | +6.4640, +0.0034 | +6.5848, -0.0021 | +6.6558, -0.0098 |
 
-`make signoff` has run once from a clean checkout to its end (run 12), with
-the two resumptions above; it has not run uninterrupted from one commit.
+The last complete sign-off report is still run 12's, on the flow before the
+trunk (SIGNOFF OPEN, 23 checks passed, every failing item listed; setup
+-80.9 ps at SS, hold -9.9 ps at FF; runs/r12_signoff_leaf_chains.rst).
 
 Open items, by class:
 
-- Routing: 5,135 violations remain after the route stage's three router
-  passes (3,665 markers by sign-off's checker), with 256 LVS shorts and 234
-  DRC markers among them. They lie mostly where the north and south bands
-  are fullest: slice 1's south and slice 2's north tag arrays, 75 to 84% in
-  10 um tiles, with one clock gate and tree buffers for each set and way.
-  Stitching the chains by leaf cut the bulk scan-link hold buffers from
-  12,984 (run 8) to 1,627 (run 12), but not the router's first-pass
-  violations (28,905 against 30,116). A placement density of 0.50 (runs 13 and 14) emptied the
-  bands but raised the skew on the global routes to 121 ps and did not lower
-  the router's first-pass count (31,052); higher capacity reductions on M2
-  and M3 (run 15) lowered it by a tenth (26,159) for 36 ps of setup on the
-  global routes. Run 12's markers crowd at
-  `AO221x1` (a marker nearest to 51% of its instances), the clock gates
-  (45%) and the tree's `BUFx12` (20%) in the tag arrays, and 949 of their
-  7,133 net names are clock nets (runs/r14_router_trials.rst). Next: those
-  cells' pin access and the clock nets' double-spacing rule, then routing
-  without a pass limit.
-- Timing (sign-off, routed): setup -80.9 ps at SS into slice 1's west data
-  macro (`ce_in`, 51 endpoints), hold -9.9 ps at FF (54 endpoints, the
-  refill data behind `l2_fill_data`), Liberty slew over 320 ps on 78 pins at
-  SS. The flow saw -0.1 ps of setup on the global routes and -80.9 ps on the
-  extracted routes.
-- Hold ECO: it found 144 pins on the extracted routes and, since the routed
-  database has router violations, left them (its router pass would work the
-  whole die again, as in run 8).
-- Clock tree: clock pin slew up to 96.3 ps at TT against 60 ps (19 pins);
-  skew 46.4 ps after the tree, 63.1 ps at the end of global routing and
-  93.5 ps on the routed database over registers and macros, against 40 ps;
-  port registers up to 35.0 ps from the mean at SS against 30 ps.
+- Flow: the fixed trunk naming and the tree without the clock nets'
+  double-spacing rule (`2117a90`) have not run through `make signoff`; that
+  run is the next step, and the one whose sign-off report can close the
+  first full pass.
+- Routing: 6,351 violations remain after the route stage's three router
+  passes in run 18 (5,504 markers by sign-off's checker), with 224 LVS
+  shorts and 224 DRC markers among them. The tree builder's double-spacing
+  rule on the upper clock nets made about a third of the router's
+  first-pass violations and most of its time and memory: without it (run
+  20, on run 18's scan database) the first pass left 20,559 violations
+  against 32,014, in 11 minutes against 45, at 9.9 GB against 21.9 GB. The
+  flow now builds the tree without it. Placement density alone did not
+  lower the count (runs 13 and 14).
+- Placement: global placement spreads the slices over each other's columns.
+  On run 12's database only 20% of slice 3's registers and clock gates
+  stand in its own column and 922 in slice 0's, against the plan's tags
+  next to their channel (Specification, Floorplan). Regions are ignored by
+  the global placer and fences need every cell assigned to its slice, which
+  the flat netlist's synthesis names don't give (run 19).
+- Timing (sign-off, routed): setup -35.3 ps at SS into slice 3's east data
+  macro (`ce_in`, 67 endpoints), from slice 3's lookup register, whose
+  clock gate stands in slice 0's column; hold -9.8 ps at FF (61 endpoints);
+  Liberty slew over 320 ps on 72 pins at SS.
+- Hold ECO: it found 46 pins on the extracted routes and, since the routed
+  database has router violations, left them.
+- Clock tree: clock pin slew up to 100.3 ps at TT against 60 ps (12 pins);
+  skew 46.1 ps at SS and 41.2 ps at FF after the tree, 64.9 and 61.2 ps at
+  the end of global routing, 79.9 and 58.2 ps on the routed database over
+  registers and macros, against 40 ps. Port registers are within 26.2 ps
+  of the mean (30 ps allowed). The trunk adds about 80 ps of latency.
 - Not run: B0.
 - Weaknesses: the power feed points in signoff/cluster_icache.toml are typed
   for the A0 outline; the sign-off configuration names the synthesised
@@ -161,7 +167,8 @@ Open items, by class:
   a mutant of the RTL's `scan_out` tie-off would survive, since the bench
   does not check it; the route stage's pass limit leaves violations by
   design; the scan check compares the inversion parity of each flop, not
-  its inversion count.
+  its inversion count; no flow stage reads the netlist it writes back in,
+  so a netlist that no Verilog reader takes is first found in sign-off.
 
 ## Tools
 
