@@ -45,8 +45,12 @@ Commit ``2117a90`` names the nets ``clock_trunk_net``,
 ``clock_trunk_west_net``, ``clock_trunk_east_net`` and
 ``clock_branch_net_N``, and the trunk now stops with an error when a net
 would take a name already in use (seen to stop on a net named after an
-instance on run 12's scan database). That commit has not been run through
-``make signoff``.
+instance on run 12's scan database). The tree stage of that commit was run
+on run 18's scan database in a scratch folder, and yosys read the netlist
+written from its database (``write_verilog``, then ``read_verilog``) without
+error; the same netlist with ``clock_trunk_west_net`` renamed to
+``clock_trunk_west`` was refused with the error above. That commit has not
+been run through ``make signoff``.
 
 Figures
 -------
