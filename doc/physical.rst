@@ -315,14 +315,17 @@ Antennas are repaired on the global routes. The stage saves
 ``groute.odb`` and the routing guides.
 
 Detailed routing reads ``groute.odb``, checks antennas again and repairs them
-with a second detailed route where needed. In run 8 the router's first pass
-took 48 minutes on 8 threads and left 30,116 violations, and its second pass
-ran at about 70 minutes, so the route stage's detailed route stops after its
-third pass and what is left stands as routing misses in sign-off. In run 12,
-on 14 threads, the three passes took 37, 47 and 39 minutes and left 28,905,
-6,500 and 5,135 violations. In run 18, with the clock trunk, on 12 threads,
-they took 45, 64 and 51 minutes (26.2 GB at the peak) and left 32,014, 7,402
-and 6,351.
+with a second detailed route where needed. With the tree builder's
+double-spacing rule on the clock nets, the router's passes took 40 to 70
+minutes and the route stage stopped after the third pass: in run 12, on 14
+threads, the three passes took 37, 47 and 39 minutes and left 28,905, 6,500
+and 5,135 violations; in run 18, with the clock trunk, on 12 threads, they
+took 45, 64 and 51 minutes (26.2 GB at the peak) and left 32,014, 7,402 and
+6,351. Without the rule (run 20, run 18's tree on 8 threads) the router
+reached no violation after six passes in 26 minutes, at 10.7 GB: 20,559,
+2,887, 2,287, 105, 13 and 0. The route stage now lets the router go on to
+no violation or to its twentieth pass, and what is left then stands as
+routing misses in sign-off. No full flow has run with this setting yet.
 
 The rows are filled with the platform's plain filler cells. Decap cells carry
 M1 obstructions that can meet wires that are already routed, so they are not

@@ -29,6 +29,24 @@ Time of the first pass                                 45 min, 12 threads  11 mi
 Memory at the peak of the first pass                   21.9 GB             9.9 GB
 =====================================================  ==================  ==================
 
+The router was then run again on run 20's global routes for up to eight
+passes (``-droute_end_iter 7``) on 8 threads. It reached no violation after
+its sixth pass, in 26 minutes with 10.7 GB at the peak:
+
+=====  ==============  ==========
+Pass   Violations      Time
+=====  ==============  ==========
+1      20,559          10.0 min
+2      2,887           8.7 min
+3      2,287           5.2 min
+4      105             2.0 min
+5      13              0.3 min
+6      0               under 0.1 min
+=====  ==============  ==========
+
+Run 18 left 6,351 after its third pass, with the rule. The routed result
+was not saved, nor taken through fill, the ECO or sign-off.
+
 The first pass without the rule left 36% fewer violations, in a quarter of
 the time on fewer threads and at less than half the memory. The drop lies
 on M3 to M7: spacing on M3 from 2,249 to 996 and on M4 from 2,015 to 312,

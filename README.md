@@ -128,19 +128,24 @@ trunk (SIGNOFF OPEN, 23 checks passed, every failing item listed; setup
 
 Open items, by class:
 
-- Flow: the fixed trunk naming and the tree without the clock nets'
-  double-spacing rule (`2117a90`) have not run through `make signoff`; that
-  run is the next step, and the one whose sign-off report can close the
-  first full pass.
+- Flow: the fixed trunk naming, the tree without the clock nets'
+  double-spacing rule (`2117a90`) and the route stage's limit raised from
+  three to twenty passes have not run through `make signoff`; that run is
+  the next step, and the one whose sign-off report can close the first full
+  pass.
 - Routing: 6,351 violations remain after the route stage's three router
   passes in run 18 (5,504 markers by sign-off's checker), with 224 LVS
   shorts and 224 DRC markers among them. The tree builder's double-spacing
   rule on the upper clock nets made about a third of the router's
   first-pass violations and most of its time and memory: without it (run
   20, on run 18's scan database) the first pass left 20,559 violations
-  against 32,014, in 11 minutes against 45, at 9.9 GB against 21.9 GB. The
-  flow now builds the tree without it. Placement density alone did not
-  lower the count (runs 13 and 14).
+  against 32,014, in 11 minutes against 45, at 9.9 GB against 21.9 GB, and
+  the router went on to no violation after its sixth pass, 26 minutes in
+  all on 8 threads (20,559, 2,887, 2,287, 105, 13, 0). The flow now builds
+  the tree without the rule and lets the router run to no violation or its
+  twentieth pass; that routed database was not saved or signed off, and its
+  skew on the global routes was 82.8 ps at SS. Placement density alone did
+  not lower the count (runs 13 and 14).
 - Placement: global placement spreads the slices over each other's columns.
   On run 12's database only 20% of slice 3's registers and clock gates
   stand in its own column and 922 in slice 0's, against the plan's tags
@@ -165,8 +170,8 @@ Open items, by class:
   layout on this machine, so the macros are empty cells in any GDS;
   flow/clock_balance.tcl walks the tree in two procedures of the same shape;
   a mutant of the RTL's `scan_out` tie-off would survive, since the bench
-  does not check it; the route stage's pass limit leaves violations by
-  design; the scan check compares the inversion parity of each flop, not
+  does not check it; the route stage stops after twenty passes and leaves
+  what remains as misses; the scan check compares the inversion parity of each flop, not
   its inversion count; no flow stage reads the netlist it writes back in,
   so a netlist that no Verilog reader takes is first found in sign-off.
 
