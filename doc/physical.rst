@@ -393,9 +393,9 @@ pdn           ``pdn.tcl``                                     ``pdn.odb``
 global        ``global_place.tcl``                            ``global.odb``
 place         ``place.tcl``, then ``report.tcl``              ``placed.odb``
 scan          ``scan.tcl``, ``scan_trace.tcl``                ``scan.odb``, ``scan_chains.txt``
-cts           ``cts.tcl``, ``clock_balance.tcl``,             ``balanced.odb``, ``cts.odb``,
-              ``scan_restitch.tcl``, ``scan_hold.tcl``,       ``scan_chains.txt``
-              ``clock_report.tcl``
+cts           ``cts.tcl``, ``clock_trunk.tcl``,               ``balanced.odb``, ``cts.odb``,
+              ``clock_balance.tcl``, ``scan_restitch.tcl``,   ``scan_chains.txt``
+              ``scan_hold.tcl``, ``clock_report.tcl``
 groute        ``global_route.tcl``, ``scan_hold.tcl``         ``groute.odb``, ``groute.guide``
 route         ``route.tcl``                                   ``final.odb``, ``final.def``,
                                                               ``final.v``
