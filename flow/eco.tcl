@@ -4,8 +4,10 @@
 # BUFx2 right ahead of it. The fillers are removed, every placed cell is
 # locked so that only the new buffers move in legalisation, the nets that
 # lost a pin lose their wires, and the changed nets are routed again by an
-# incremental global route and the detailed router's first pass alone
-# (-droute_end_iter counts from 0 and includes its last pass). The rows are
+# incremental global route and the detailed router, which goes on to no
+# violation or its twentieth pass as in the route stage (-droute_end_iter
+# counts from 0 and includes its last pass); its first pass alone can leave
+# the new wires' own violations. The rows are
 # filled again, and the timing of the result is reported in a last session of
 # its own, after the database is written.
 set eco_dir [file dirname [info script]]
@@ -74,10 +76,10 @@ if {[llength $misses]} {
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 0 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 19 -verbose 1
   if {[check_antennas -report_file $::env(REPORTS_DIR)/antenna_eco.rpt]} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 0 -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 19 -verbose 1
   }
   filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 }
