@@ -279,8 +279,9 @@ Not checked
   chains are stitched, and the first sign-off run of a routed netlist failed
   the workload on it (``scan_out f7 with scan_enable low``). The check was
   taken out; no value of ``scan_out`` holds for every netlist. The shift
-  through the stitched chains is a project check (below). A mutant of the
-  RTL's tie-off would now survive if drawn.
+  through the stitched chains is a project check (below), and the RTL's
+  tie-off is checked by the four-state reset check, which runs on the RTL
+  alone.
 - The parity bit itself is not visible. Only its effect on a lookup is checked.
 - ``LINES_PER_SLICE`` = 32 is not simulated.
 - Two valid ways holding one line are not detected as such. A hit takes the
@@ -359,7 +360,9 @@ Output                                      Known from
 ==========================================  ============
 
 The Reset section does not name ``scan_out``. It is judged from a + 3, when
-all other state has been reset. The run fails unless every fetch is answered
+all other state has been reset, and there it must also read exactly 0 in
+every cycle, since the RTL ties it low until the chains are stitched. The
+run fails unless every fetch is answered
 and both hits and misses occur. ``respN_warp``, ``respN_data`` and
 ``l2_req_line`` are not judged, and the gate-level netlist is not simulated
 by this check.
@@ -474,6 +477,8 @@ Check            Broken input                                          Result
 ``xcheck``       copy of ``ingress_queue.sv`` whose ``fetch_ready``    4 unknown samples
                  ignores ``reset_early``, through a copy of the        (``fetchN_ready`` in a + 2),
                  design file                                           status 1
+``xcheck``       copies of the RTL whose ``scan_out`` tie-off is       960 and 120 bit samples not
+                 ``8'hff`` and ``8'b0000_1000``                        0, status 1 each
 ``slvt``         copy of the synthesized netlist with every ``_R``     61.2%, status 1
                  cell renamed to ``_SL``
 ``scan-shift``   own netlist of 40 scan flops in 8 chains, with        7 of 8, chain 3 returns no

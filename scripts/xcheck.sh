@@ -52,5 +52,5 @@ cat $out/sim.log
 
 figures=$(grep -c '^FIGURE xcheck_unknown_outputs ' $out/sim.log)
 [ "$figures" -eq 1 ] || fail "expected one figure line, found $figures"
-grep -qx 'XCHECK PASS' $out/sim.log || fail "unknown control outputs after reset, or the bench did not complete"
+grep -qx 'XCHECK PASS' $out/sim.log || fail "unknown control outputs or scan_out not 0 after reset, or the bench did not complete"
 [ "$(awk '/^FIGURE xcheck_unknown_outputs /{print $3}' $out/sim.log)" = 0 ] || fail "nonzero figure"

@@ -96,6 +96,20 @@ module xcheck_tb;
       judge($sformatf("scan_out[%0d]", bit_index), scan_out[bit_index], 3);
   end
 
+  // scan_out tie-off, the chains are stitched only in the flow
+  int scan_nonzero = 0;
+
+  always @(negedge clk) begin
+    if (cycle >= 3 && scan_out !== 8'b0) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        if (scan_out[bit_index] !== 1'b0)
+          scan_nonzero++;
+      if (reported < REPORT_LIMIT)
+        $display("xcheck: scan_out is %b in cycle a + %0d, not 0", scan_out, cycle);
+      reported++;
+    end
+  end
+
   // activity
   int accepted = 0;
   int responses = 0;
@@ -190,6 +204,8 @@ module xcheck_tb;
       $display("XCHECK FAIL: the fetches were not all answered with both hits and misses");
     else if (unknown != 0)
       $display("XCHECK FAIL: %0d unknown output samples", unknown);
+    else if (scan_nonzero != 0)
+      $display("XCHECK FAIL: %0d scan_out bit samples not 0", scan_nonzero);
     else
       $display("XCHECK PASS");
     $finish;

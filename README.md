@@ -169,8 +169,7 @@ Open items, by class:
   netlist by its path in build/, not through `flow`; the fakeram has no
   layout on this machine, so the macros are empty cells in any GDS;
   flow/clock_balance.tcl walks the tree in two procedures of the same shape;
-  a mutant of the RTL's `scan_out` tie-off would survive, since the bench
-  does not check it; the route stage stops after twenty passes and leaves
+  the route stage stops after twenty passes and leaves
   what remains as misses; the scan check compares the inversion parity of
   each flop, not its inversion count; no flow stage reads the netlist it writes back in,
   so a netlist that no Verilog reader takes is first found in sign-off.
