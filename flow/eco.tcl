@@ -69,6 +69,45 @@ if {[llength $misses]} {
   foreach inst $placed {
     $inst setPlacementStatus PLACED
   }
+
+  # A cell beside a new buffer gets new pin access, and the router stopped
+  # with DRT-1231 on such a cell's pin whose net kept its old wires (run 21),
+  # so the nets of every cell within a row and 1 um of a new buffer are
+  # routed again too. Macros are left out.
+  set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set reach $dbu
+  set spans {}
+  for {set index 0} {$index < $added} {incr index} {
+    set box [[$block findInst eco_hold_$index] getBBox]
+    dict lappend spans [expr {[$box yMin] / $site_height}] \
+      [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+  }
+  set beside 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $site_height}]
+    set near 0
+    foreach neighbour [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+      if {![dict exists $spans $neighbour]} continue
+      foreach span [dict get $spans $neighbour] {
+        if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+          set near 1
+          break
+        }
+      }
+      if {$near} break
+    }
+    if {!$near} continue
+    incr beside
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend touched $net
+      }
+    }
+  }
+  puts "eco: $beside cells beside the new buffers, [llength [lsort -unique $touched]] nets routed again"
   foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
