@@ -66,6 +66,12 @@ if {[llength $misses]} {
     }
   }
   detailed_placement
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend buffers $inst
+    }
+  }
   foreach inst $placed {
     $inst setPlacementStatus PLACED
   }
@@ -77,8 +83,8 @@ if {[llength $misses]} {
   set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set reach $dbu
   set spans {}
-  for {set index 0} {$index < $added} {incr index} {
-    set box [[$block findInst eco_hold_$index] getBBox]
+  foreach buffer $buffers {
+    set box [$buffer getBBox]
     dict lappend spans [expr {[$box yMin] / $site_height}] \
       [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
   }
@@ -107,7 +113,7 @@ if {[llength $misses]} {
       }
     }
   }
-  puts "eco: $beside cells beside the new buffers, [llength [lsort -unique $touched]] nets routed again"
+  puts "eco: [llength $buffers] new cells placed, $beside cells beside them, [llength [lsort -unique $touched]] nets routed again"
   foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
