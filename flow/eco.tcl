@@ -3,11 +3,10 @@
 # extraction drops the router's patches. Each such data pin gets its chain of
 # BUFx2 right ahead of it. The fillers are removed, every placed cell is
 # locked so that only the new buffers move in legalisation, the nets that
-# lost a pin lose their wires, and the changed nets are routed again by an
-# incremental global route and the detailed router, which goes on to no
-# violation or its twentieth pass as in the route stage (-droute_end_iter
-# counts from 0 and includes its last pass); its first pass alone can leave
-# the new wires' own violations. The rows are
+# lost a pin lose their wires and get new global routes, and then every
+# signal net is routed again by the detailed router from its global route,
+# to no violation or the twentieth pass as in the route stage
+# (-droute_end_iter counts from 0 and includes its last pass). The rows are
 # filled again, and the timing of the result is reported in a last session of
 # its own, after the database is written.
 set eco_dir [file dirname [info script]]
@@ -66,60 +65,25 @@ if {[llength $misses]} {
     }
   }
   detailed_placement
-  set buffers {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend buffers $inst
-    }
-  }
   foreach inst $placed {
     $inst setPlacementStatus PLACED
   }
-
-  # A cell beside a new buffer gets new pin access, and the router stopped
-  # with DRT-1231 on such a cell's pin whose net kept its old wires (run 21),
-  # so the nets of every cell within a row and 1 um of a new buffer are
-  # routed again too. Macros are left out.
-  set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set reach $dbu
-  set spans {}
-  foreach buffer $buffers {
-    set box [$buffer getBBox]
-    dict lappend spans [expr {[$box yMin] / $site_height}] \
-      [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-  }
-  set beside 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $site_height}]
-    set near 0
-    foreach neighbour [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-      if {![dict exists $spans $neighbour]} continue
-      foreach span [dict get $spans $neighbour] {
-        if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
-          set near 1
-          break
-        }
-      }
-      if {$near} break
-    }
-    if {!$near} continue
-    incr beside
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        lappend touched $net
-      }
-    }
-  }
-  puts "eco: [llength $buffers] new cells placed, $beside cells beside them, [llength [lsort -unique $touched]] nets routed again"
   foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  # With the untouched nets' wires kept, the router stopped with DRT-1231 on
+  # a pin of an untouched net in its first pass, with or without the nets of
+  # the cells beside the new buffers routed again (run 21). Every signal wire
+  # is therefore routed again from its global route.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 19 -verbose 1
   if {[check_antennas -report_file $::env(REPORTS_DIR)/antenna_eco.rpt]} {
