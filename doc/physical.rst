@@ -223,7 +223,10 @@ flow builds the tree without it (``-apply_ndr none``): on run 18's scan
 database with no rule (run 20), the router's first pass left 20,559
 violations in 11 minutes on 8 threads at 9.9 GB, against 32,014 in 45
 minutes on 12 threads at 21.9 GB with the rule (run 18). Clock nets are then
-routed at the plain width and spacing like any signal.
+routed at the plain width and spacing like any signal. The rule held the
+clock's spread on the routed database lower: without it, the skew over
+registers and macros was 103.8 ps at the slow corner in run 21, against
+79.9 ps with it in run 18.
 
 The tree builder balances the gated branches only coarsely. On run 4 the mean
 arrival of the registers behind one gate ranged from 363 to 512 ps at the slow
@@ -325,7 +328,9 @@ took 45, 64 and 51 minutes (26.2 GB at the peak) and left 32,014, 7,402 and
 reached no violation after six passes in 26 minutes, at 10.7 GB: 20,559,
 2,887, 2,287, 105, 13 and 0. The route stage now lets the router go on to
 no violation or to its twentieth pass, and what is left then stands as
-routing misses in sign-off. No full flow has run with this setting yet.
+routing misses in sign-off. In run 21, the first full flow with this
+setting, the router took the same six steps to no violation in 20 minutes
+on 12 threads (11.9 GB at the peak), and no antenna was found.
 
 The rows are filled with the platform's plain filler cells. Decap cells carry
 M1 obstructions that can meet wires that are already routed, so they are not
@@ -346,9 +351,17 @@ and stays a miss, as does a hold miss at an output port. Extraction drops the
 router's patches from the database in memory, so the edits are made in a
 second session that reads the routed database afresh: the fillers are
 removed, every placed cell is locked so that only the new buffers move in
-legalisation, the nets that lost a pin lose their wires, and the changed nets
-are routed again by an incremental global route and one pass of the detailed
-router. Antennas are checked, and the rows are filled again. The stage writes
+legalisation, and the nets that lost a pin lose their wires and get new
+global routes by an incremental global route. Every signal wire is then
+removed, and the detailed router routes the whole design again from its
+global routes, to no violation or its twentieth pass as in the route stage.
+With the untouched wires kept, the router stopped in its first pass with
+DRT-1231 (a pin without an access point) on a scan enable pin of a tag
+register whose net had not changed, and it did so again when the nets of
+the 884 cells within a row and 1 um of the new buffers were routed again as
+well (run 21). Routed in full, the 118 buffers of run 21 took seven passes
+and 21 minutes to no violation. Antennas are checked, and the rows are
+filled again. The stage writes
 ``eco.odb``, ``eco.def`` and ``eco.v``, which the GDS, the hand-off views,
 sign-off and the project's checks read, traces the scan chains again, and
 reports the timing of the result in a third session.
