@@ -152,7 +152,7 @@ test=config         2,260   0.1 s  Parity inject with checking on and off, a pac
                                    enable value zero, an enable write without a change,
                                    a disabled slice and its re-enable, then 24 random
                                    packets and memory changes in traffic.
-test=reset          1,470   0.1 s  Six resets of one to five cycles in traffic, with a
+test=reset          1,940   0.1 s  Six resets of one to five cycles in traffic, with a
                                    packet just before two of them. Each port holds a
                                    fetch from a + 2, which must be taken in r + 2.
                                    Then a tie on every slice after a reset, a one-cycle
@@ -160,7 +160,12 @@ test=reset          1,470   0.1 s  Six resets of one to five cycles in traffic, 
                                    the output register, and six resets of one and two
                                    cycles under a workload stream of two lines per
                                    port, which keeps a hit in every stage of every
-                                   slice.
+                                   slice. Last, three resets during which the hub
+                                   sends the beats it owes, some repeated, in every
+                                   cycle from a + 1 to r + 1, one with a packet in
+                                   r + 1. The memory then changes, and each line must
+                                   miss, be requested once more and return the new
+                                   data.
 test=review         3,570   0.1 s  Protocol cases C1 to C3, design review R1, R2, R4, R10, R11, R13
                                    (below).
 test=disable        2,910   0.2 s  Design review R3 (below).

@@ -126,7 +126,14 @@ The mutant check drew the same 30 mutants as in runs 12 and 18, and found
 one survivor: ``rtl/fill_unit.sv``, the reset term of ``fill_valid`` stuck
 at 0. Runs 12 and 18 reported that mutant proved equivalent; here the
 sequential proof found the outputs differ in frame 7 from its start state,
-and the bench did not see it.
+and the bench did not see it. By reasoning on the RTL the mutant changes
+no output from any state reached after the first clock edge, since
+``fill_valid`` is read only together with a slice's open miss registers and
+the slices' reset, loaded from the same register as the fill unit's, closes
+them all in the same cycle. The bench's reset run then gained three resets
+with the hub's owed beats in every cycle from a + 1 to r + 1, checked to
+have no effect; it passes on the RTL and on the mutant alike. The start
+state of the proof's counterexample was not read.
 
 The sign-off and the project's checks ran at ``3a74bbf``, the commit of
 the last resumption, whose four-state check includes the check of

@@ -1307,6 +1307,107 @@ module cluster_icache_tb;
     stream_on = 1'b0;
     stream_lines = 32;
     wait_idle();
+
+    // refill beats while the block is in reset
+    reset_beats(32'h7c0, '{0, 2, 0, 3, 1, 2, 0, 3}, 1'b1, 1'b1);
+    reset_beats(32'h7d0, '{0}, 1'b1, 1'b0);
+    reset_beats(32'h7e0, '{2}, 1'b0, 1'b0);
+  endtask
+
+  // Line n gets early[n] beats before the reset and the rest, with repeats if asked, in cycles
+  // a + 1 to r + 1. The memory changes after the reset, so a beat taken in it shows as stale data.
+  task automatic reset_beats(int tag, int early[$], bit repeats, bit with_packet);
+    line_t lines[$];
+    int ports[$];
+    int takes[$];
+    int tickets[$];
+    beat_t stale[$];
+    int slots;
+    bit hit;
+
+    // open fills, partly answered
+    l2_setup(100, 2, 6, 2, 1'b0);
+    foreach (early[index]) begin
+      line_t line;
+      line = make_line(tag + index, 3 + index / SLICES, index % SLICES);
+      lines.push_back(line);
+      ports.push_back((index + index / SLICES) % PORTS);
+      takes.push_back(takes_of.exists(line) ? takes_of[line] : 0);
+      pause_after[line] = (beats_sent.exists(line) ? beats_sent[line] : 0) + early[index];
+      void'(fetch(ports[index], line_address(line, 2'd0)));
+    end
+    foreach (lines[index]) begin
+      wait_takes(lines[index], takes[index] + 1, "fill before a reset");
+      wait_beats(lines[index], early[index]);
+    end
+    run(4);
+
+    // the hub's owed beats move into the reset window, repeats optional
+    reset_drive = 1'b1;
+    reset_start = cycle;
+    foreach (lines[index]) begin
+      bit owed[BEATS];
+      int order[BEATS];
+      for (int beat = 0; beat < BEATS; beat++) begin
+        owed[beat] = 1'b0;
+        order[beat] = beat;
+      end
+      foreach (beat_list[entry])
+        if (beat_list[entry].line == lines[index])
+          owed[beat_list[entry].beat] = 1'b1;
+      void'(l2_withdraw(lines[index]));
+      pause_after.delete(lines[index]);
+      for (int beat = BEATS - 1; beat > 0; beat--) begin
+        int other;
+        int swap;
+        other = random_below(beat + 1);
+        swap = order[beat];
+        order[beat] = order[other];
+        order[other] = swap;
+      end
+      foreach (order[step])
+        if (owed[order[step]] || repeats)
+          stale.push_back('{line: lines[index], beat: 2'(order[step]), due: 0, counted: 1'b0, key: '0});
+    end
+    slots = stale.size() + (with_packet ? 1 : 0);
+    foreach (stale[index]) begin
+      stale[index].due = reset_start + 1 + index;
+      extra_list.push_back(stale[index]);
+    end
+    if (with_packet)
+      send_packet_at(packet_data(4'b0001, 1, 0, 1, 0, 0), reset_start + slots);
+
+    // last transfer of the window lands in cycle r + 1
+    run(slots > 1 ? slots - 1 : 1);
+    reset_drive = 1'b0;
+    reset_end = cycle;
+    run(2);
+    if (extra_list.size() != 0 || packet_list.size() != 0)
+      report($sformatf("reset window: %0d beats and %0d packets left after cycle r + 1", extra_list.size(),
+                       packet_list.size()));
+
+    // new data behind the same lines
+    change_memory();
+    wait_packets_sent();
+    run(3);
+    own_line_check = 1'b1;
+    foreach (lines[index])
+      tickets.push_back(fetch(ports[index], line_address(lines[index], 2'd1)));
+    foreach (tickets[index]) begin
+      wait_answer(tickets[index], hit);
+      if (hit)
+        report($sformatf("line %h hit after a reset before the hub answered it again", lines[index]));
+    end
+    foreach (lines[index]) begin
+      wait_takes(lines[index], takes[index] + 2, "fetch after beats in reset");
+      for (int chunk = 0; chunk < BEATS; chunk++)
+        fetch_until_hit(ports[index], line_address(lines[index], 2'(chunk)));
+      if (takes_of[lines[index]] != takes[index] + 2)
+        report($sformatf("line %h requested %0d times around a reset, expected 2", lines[index],
+                         takes_of[lines[index]] - takes[index]));
+    end
+    wait_idle();
+    own_line_check = 1'b0;
   endtask
 
   // design review findings
