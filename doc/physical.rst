@@ -330,7 +330,10 @@ reached no violation after six passes in 26 minutes, at 10.7 GB: 20,559,
 no violation or to its twentieth pass, and what is left then stands as
 routing misses in sign-off. In run 21, the first full flow with this
 setting, the router took the same six steps to no violation in 20 minutes
-on 12 threads (11.9 GB at the peak), and no antenna was found.
+on 12 threads (11.9 GB at the peak), and no antenna was found. Run 22,
+the same scripts from a clean clone, needed seven passes and 23 minutes,
+since its database had parted from run 21's in the tree stage, whose
+detailed placement does not repeat to the bit between runs.
 
 The rows are filled with the platform's plain filler cells. Decap cells carry
 M1 obstructions that can meet wires that are already routed, so they are not
@@ -360,7 +363,8 @@ DRT-1231 (a pin without an access point) on a scan enable pin of a tag
 register whose net had not changed, and it did so again when the nets of
 the 884 cells within a row and 1 um of the new buffers were routed again as
 well (run 21). Routed in full, the 118 buffers of run 21 took seven passes
-and 21 minutes to no violation. Antennas are checked, and the rows are
+and 21 minutes to no violation, and the 45 of run 22 six passes and 20
+minutes. Antennas are checked, and the rows are
 filled again. The stage writes
 ``eco.odb``, ``eco.def`` and ``eco.v``, which the GDS, the hand-off views,
 sign-off and the project's checks read, traces the scan chains again, and

@@ -439,33 +439,33 @@ scan flop. A sink that receives no rising clock is counted as a miss.
 Results on the current design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures are run 12's, run 18's and run 21's (``make signoff``, runs 18
-and 21 with the clock trunk, run 21 without the tree builder's spacing rule
-on the clock nets). In run 18 the scan shift check could not compile the
-routed netlist, which declared seven names twice (runs/r18_signoff_trunk.rst),
-and counts as failed.
+The figures are runs 12, 18, 21 and 22 (``make signoff``, runs 18 to 22
+with the clock trunk, runs 21 and 22 without the tree builder's spacing
+rule on the clock nets). In run 18 the scan shift check could not compile
+the routed netlist, which declared seven names twice
+(runs/r18_signoff_trunk.rst), and counts as failed.
 
-==================================  ===========================================  ==============  ==============  ==============
-Figure                              Input                                        Run 12          Run 18          Run 21
-==================================  ===========================================  ==============  ==============  ==============
-``xcheck_unknown_outputs``          RTL                                          0               0               0
-``slvt_share_pct``                  synthesized netlist                          17.3            17.3            17.3
-``slvt_share_pct``                  placed database                              11.0            11.0            11.0
-``scan_chains_passing``             routed database, 8 chains of 1,677 flops     8               not compiled    8
-``scan_flops_in_order``             routed database                              13,416          not compiled    13,416
-``clock_skew_ps_slow``              routed database, hand-off parasitics         93.5 (missed)   79.9 (missed)   103.8 (missed)
-``clock_skew_ps_fast``              routed database, hand-off parasitics         72.4 (missed)   58.2 (missed)   63.8 (missed)
-``clock_latency_ps_slow``           routed database, hand-off parasitics         527.6           596.7           661.2
-``clock_latency_ps_fast``           routed database, hand-off parasitics         320.9           353.3           381.3
-``port_register_spread_ps_slow``    routed database, hand-off parasitics         35.0 (missed)   26.2            40.0 (missed)
-``port_register_spread_ps_fast``    routed database, hand-off parasitics         17.6            21.7            29.8
-==================================  ===========================================  ==============  ==============  ==============
+==================================  ===========================================  ==============  ==============  ==============  ==============
+Figure                              Input                                        Run 12          Run 18          Run 21          Run 22
+==================================  ===========================================  ==============  ==============  ==============  ==============
+``xcheck_unknown_outputs``          RTL                                          0               0               0               0
+``slvt_share_pct``                  synthesized netlist                          17.3            17.3            17.3            17.3
+``slvt_share_pct``                  placed database                              11.0            11.0            11.0            11.0
+``scan_chains_passing``             routed database, 8 chains of 1,677 flops     8               not compiled    8               8
+``scan_flops_in_order``             routed database                              13,416          not compiled    13,416          13,416
+``clock_skew_ps_slow``              routed database, hand-off parasitics         93.5 (missed)   79.9 (missed)   103.8 (missed)  123.6 (missed)
+``clock_skew_ps_fast``              routed database, hand-off parasitics         72.4 (missed)   58.2 (missed)   63.8 (missed)   62.7 (missed)
+``clock_latency_ps_slow``           routed database, hand-off parasitics         527.6           596.7           661.2           673.1
+``clock_latency_ps_fast``           routed database, hand-off parasitics         320.9           353.3           381.3           378.2
+``port_register_spread_ps_slow``    routed database, hand-off parasitics         35.0 (missed)   26.2            40.0 (missed)   35.1 (missed)
+``port_register_spread_ps_fast``    routed database, hand-off parasitics         17.6            21.7            29.8            26.3
+==================================  ===========================================  ==============  ==============  ==============  ==============
 
 The skew figures count the eight macro clock pins, which the clock balance
 places about 40 ps ahead of the registers (Physical design, Clock tree). In
-run 21 only slice 3's two macros were still ahead (by 39.5 ps at the slow
-corner); the other six were between 2.9 ps ahead and 20.8 ps behind the
-mean.
+runs 21 and 22 only slice 3's two macros were still ahead (by about 40 ps
+at the slow corner); in run 21 the other six were between 2.9 ps ahead and
+20.8 ps behind the mean.
 
 The skew script was tried on a copy of an earlier placed database given a tree
 by a plain ``clock_tree_synthesis`` below ``build/checks``. It reported 209.5

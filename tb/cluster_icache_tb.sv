@@ -140,6 +140,17 @@ module cluster_icache_tb;
     return low + random_below(high - low + 1);
   endfunction
 
+  function automatic void shuffle_beats(ref int order[4]);
+    for (int beat = 3; beat > 0; beat--) begin
+      int other;
+      int swap;
+      other = random_below(beat + 1);
+      swap = order[beat];
+      order[beat] = order[other];
+      order[other] = swap;
+    end
+  endfunction
+
   function automatic bit chance(int percent);
     return random_below(100) < percent;
   endfunction
@@ -360,14 +371,7 @@ module cluster_icache_tb;
     for (int beat = 0; beat < 4; beat++)
       order[beat] = beat;
     if (!l2_in_order)
-      for (int beat = 3; beat > 0; beat--) begin
-        int other;
-        int swap;
-        other = random_below(beat + 1);
-        swap = order[beat];
-        order[beat] = order[other];
-        order[other] = swap;
-      end
+      shuffle_beats(order);
     for (int index = 0; index < 4; index++)
       beat_list.push_back('{line: line, beat: 2'(order[index]),
                             due: cycle + latency + index + (l2_in_order ? 0 : random_below(l2_spread + 1)),
@@ -1357,14 +1361,7 @@ module cluster_icache_tb;
           owed[beat_list[entry].beat] = 1'b1;
       void'(l2_withdraw(lines[index]));
       pause_after.delete(lines[index]);
-      for (int beat = BEATS - 1; beat > 0; beat--) begin
-        int other;
-        int swap;
-        other = random_below(beat + 1);
-        swap = order[beat];
-        order[beat] = order[other];
-        order[other] = swap;
-      end
+      shuffle_beats(order);
       foreach (order[step])
         if (owed[order[step]] || repeats)
           stale.push_back('{line: lines[index], beat: 2'(order[step]), due: 0, counted: 1'b0, key: '0});
