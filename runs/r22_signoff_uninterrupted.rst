@@ -103,5 +103,6 @@ than hold at FF needed on 32 of its 37 pins.
 
 The mutant of the fill unit's reset term that survived in run 21 was
 reported proved equivalent in run 22, as in runs 12 and 18 and in the CI dry
-run of ``522f4e9``, with the same RTL; why sign-off's proof decided it
-differently in run 21 was not found.
+run of ``522f4e9``, and survived again in the CI dry run of ``c08d08f``,
+all with the same RTL; why sign-off's proof decides it differently between
+runs was not found.

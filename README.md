@@ -39,7 +39,7 @@ the flow SDC (`scan_enable` free) and estimated or extracted parasitics.
 | Throughput, workload run | >= 4,000 fetches per 1,000 cycles | 4,000 | F4, CI, 21, 22 |
 | Latency, uncontended, request pin to response pin | <= 7 cycles | 6 | F4, CI, 21, 22 |
 | Line and branch coverage | 90% | 100% (292 lines), 100% (72 branches) | 21, 22 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 with one more proved equivalent, 20 of 20 (22, CI); 29 of 30, 20 of 20 (21, the same mutant not proved equivalent, below) | 21, 22, CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 with one more proved equivalent, 20 of 20 (22, CI of `522f4e9`); 29 of 30, 20 of 20 (21, CI of `c08d08f`: the same mutant not proved equivalent, below) | 21, 22, CI |
 | Control outputs known after reset (four-state) | 0 unknown | 0 | 21, 22 |
 | `scan_out` tied low in the RTL (four-state check) | 0 bit samples not 0 | 0 | 21, 22 |
 | Cells after synthesis | about 50,000 planned | 36,845 | 22 |
@@ -160,10 +160,11 @@ Open items, by class:
   the flat netlist's synthesis names don't give (run 19). The setup misses
   above follow from it.
 - Function: a mutant of the fill unit's reset term (`fill_valid` loaded
-  during reset) survived the bench in run 21; in runs 12, 18 and 22 and
-  the CI dry run of `522f4e9` the same mutant was reported proved
-  equivalent, and why sign-off decided it differently in run 21 was not
-  found. By reasoning on the RTL it
+  during reset) survived the bench in run 21 and in the CI dry run of
+  `c08d08f`; in runs 12, 18 and 22 and the CI dry run of `522f4e9` the
+  same mutant was reported proved equivalent. Sign-off's sequential proof
+  of it found the outputs differ in frame 7 in the runs where it survived;
+  why the verdict changes between runs of the same RTL was not found. By reasoning on the RTL it
   changes no output from any state reached after the first clock edge:
   `fill_valid` is read only together with a slice's open miss registers,
   and the slices' reset, loaded from the same register as the fill unit's,
