@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 74000
 
 [limits]
 ir_drop_pct = 3
@@ -61,3 +61,8 @@ min = 4000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 7
+
+# a0 outline, fixed at rtl freeze
+[[goal]]
+figure = "die_area_um2"
+max = 29257.4
