@@ -311,6 +311,83 @@ request queues, and loaded the head of a queue that was being reset on the
 same edge. The output register now loads only outside both resets. The run
 record of the function checks gives the runs before and after.
 
+Fill-unit reset mutant
+----------------------
+
+The sign-off mutant check replaces a mutant that a proof shows to change no
+output. One of its mutants, the ``!reset`` term of ``fill_valid`` in the fill
+unit stuck at 0, survived in run 21 and was proved equivalent in run 22 on the
+same RTL. It changes no output of the block.
+
+With the mutation the refill register also takes a beat in the last cycle of a
+reset (r + 1 in the interface specification, section Reset) and shows it in
+cycle r + 2. The slices read ``fill_valid`` only together with an open miss
+register of the same line. Their reset registers are loaded from
+``reset_pin_q`` on the same edge as the fill unit's, so the edge that takes
+the beat also closes every miss register. A miss register can open again no
+earlier than three edges later, and ``fill_valid`` has no enable, so it is
+reloaded outside reset on each of them. The beat matches nothing, as in the
+RTL. This holds in every state reached after the first clock edge, when the
+two reset registers agree.
+
+Sign-off decides the mutant with two proofs, both from a start of zeros. The
+first follows the difference through the design with the clock gates acting as
+enables. The second compares the mutated with the unmutated design with every
+clock gate cut out, so that each gated clock and ``clk`` itself may rise in
+any frame, independently of each other. Its counterexample was found again on
+the proof model of run 21 with ABC's ``bmc3``:
+
+=======  ==========  ========================================  ============================================
+Frame    ``clk``     Inputs                                    State at the start of the frame
+=======  ==========  ========================================  ============================================
+0        rises       ``rst_n`` low, a configuration packet     every register zero, every slice disabled
+                     that enables slices 0 to 2
+1        rises       ``rst_n`` high                            ``reset_pin_q`` high
+2        rises       a beat with ``l2_fill_config`` low        fill unit and slices in reset, slices 0 to 2
+                                                               enabled
+3 to 6   stays       fetches and beats                         resets low, ``fill_valid`` high in the
+                                                               mutant and low in the RTL
+7        stays       none                                      pins of the data macros of slice 0 differ
+=======  ==========  ========================================  ============================================
+
+In frames 3 to 6 the cut clock gates still give edges to the lookup, result
+and miss registers of slice 0 and to the refill data register. Slice 0 looks
+up a fetch, misses and opens a miss register for the line on ``fill_line``,
+while ``fill_valid`` still holds the beat of frame 2. In the block a gated
+clock rises only with ``clk``, so the trace cannot occur for any input, and
+the start state itself is not reached after a reset (the slice enables are
+never all zero and the queue pointers stay one-hot). The net names of the
+proof model are enumerated, so the registers of frames 3 to 6 are inferred
+from the clocks that rise and from the inputs.
+
+A SymbiYosys check kept outside the repository confirms this on the RTL with
+the data macros cut out, every input and the clock waveform free and a start
+of zeros. With the clock gate modelled as a latch that is open while the clock
+is low, ABC's ``pdr`` proves that the mutant's ``fill_valid`` never differs
+from the RTL's while a miss register of the line on ``fill_line`` is open.
+Asserted instead, a match of an open miss register by a beat is found in 11
+steps, and with the clock gates cut out the difference is found in 9 steps.
+
+The verdict follows the first proof, which runs under a processor-time limit
+of 19 s (``prlimit --cpu=19``). When it stops without an answer, the second
+proof decides.
+
+=========================================  ==========================  =======================  ==========
+Run                                        First proof                 Second proof             Verdict
+=========================================  ==========================  =======================  ==========
+21                                         stopped, empty log          outputs differ in        survived
+                                                                       frame 7
+22                                         proved (pdr 14.56 s)        not reached              equivalent
+mutant check alone, RTL of ``5d63282``     proved (pdr 14.64 s)        not reached              equivalent
+=========================================  ==========================  =======================  ==========
+
+The first proof of the last run was repeated three times on its own model
+while the load average of the machine was between 8 and 11. ABC took 18.8,
+20.2 and 20.9 s of processor time from reading the model to the proof, and
+under the 19 s limit it was stopped with an empty log, as in run 21. The verdict on this
+mutant therefore depends on the load of the machine. The mutant count passes
+either way (29 of 30 against 26 in run 21).
+
 Project checks
 --------------
 

@@ -161,18 +161,14 @@ Open items, by class:
   above follow from it.
 - Function: a mutant of the fill unit's reset term (`fill_valid` loaded
   during reset) survived the bench in run 21 and in the CI dry run of
-  `c08d08f`; in runs 12, 18 and 22 and the CI dry run of `522f4e9` the
-  same mutant was reported proved equivalent. Sign-off's sequential proof
-  of it found the outputs differ in frame 7 in the runs where it survived;
-  why the verdict changes between runs of the same RTL was not found. By reasoning on the RTL it
-  changes no output from any state reached after the first clock edge:
-  `fill_valid` is read only together with a slice's open miss registers,
-  and the slices' reset, loaded from the same register as the fill unit's,
-  closes them all in the same cycle. The bench's reset run now sends the
-  owed beats in every cycle of three resets and checks that they have no
-  effect; it passes on the RTL and, as the reasoning predicts, on the
-  mutant too. The start state of sign-off's counterexample was not read.
-  The mutant count passed in run 21 too (29 of 30 against 26).
+  `c08d08f`, and was proved equivalent in runs 12, 18 and 22 and the CI dry
+  run of `522f4e9`. Sign-off's first proof of it runs under a processor-time
+  limit of 19 s and took 18.8 to 20.9 s on a loaded machine, so the verdict
+  depends on the load; when it stops, a second proof with the clock gates
+  cut out finds a difference in frame 7. That trace needs gated clocks to
+  rise without `clk` and starts from a state that no reset reaches, so the
+  mutant changes no output of the block (doc/verification.rst, Fill-unit
+  reset mutant). The mutant count passes either way (29 of 30 against 26).
 - Not run: B0.
 - Weaknesses: the power feed points in signoff/cluster_icache.toml are typed
   for the A0 outline; the sign-off configuration names the synthesised
