@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/cluster_icache.toml
 BUILD := build
 
-.PHONY: all bench mutants early ci signoff picture clean
+.PHONY: all bench mutants early ci signoff picture pictures clean
 
 all: place
 
@@ -37,6 +37,11 @@ PICTURE_DB ?= $(BUILD)/flow/eco.odb
 
 picture: $(PICTURE_DB)
 	scripts/layout_picture.sh $< runs/layout.png
+
+# cells by unit and slice, and the clock tree's routed wires
+pictures: $(PICTURE_DB)
+	scripts/picture.sh unit $< runs/placement_units.png
+	scripts/picture.sh clock $< runs/clock_tree.png
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model

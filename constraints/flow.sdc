@@ -41,8 +41,13 @@ set_output_delay {*}$outside -max 515 $l2_outputs
 set_output_delay {*}$outside -min 0 $l2_outputs
 
 # reset and scan, south edge
-set south_inputs [get_ports {rst_n scan_enable scan_in*}]
+# scan_enable gets no input budget here. Neither sign-off mode times a path
+# from it (it is held at 0 in func and at 1 in shift), and with 380 ps the
+# flow spent its repair on a tree to 13,800 scan enable pins.
+set south_inputs [get_ports {rst_n scan_in*}]
 set_input_delay {*}$outside -max 380 $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
+set_input_delay {*}$outside -max 0 [get_ports scan_enable]
+set_input_delay {*}$outside -min 0 [get_ports scan_enable]
 set_output_delay {*}$outside -max 380 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -82,7 +82,10 @@ Edge           Ports                                    Layers    Order
 West           ``fetch0`` to ``fetch3``                 M4, M6    by port from the south, valid, ready, addr, warp
 East           ``resp0`` to ``resp3``                   M4, M6    from the south: valid, hit, then warp and data by bit,
                                                                   with bit i of the four ports side by side
-North          ``l2_req_*``, ``l2_fill_*``              M5, M7    from the west: request, then refill
+North          ``l2_req_*``, ``l2_fill_*``              M5, M7    from the west: refill data bits 0 to 127, request
+                                                                  line, request valid and ready, refill valid,
+                                                                  configuration flag, beat and line, refill data
+                                                                  bits 128 to 255
 South          ``clk``, ``rst_n``, ``scan_enable``,     M5, M7    ``clk`` at the centre on M5, reset and scan inputs
                ``scan_in``, ``scan_out``                          west of it, scan outputs east of it
 =============  =======================================  ========  =====================================================
@@ -116,6 +119,71 @@ Tap cells
 ``TAPCELL_ASAP7_75t_L`` is placed at both ends of every row segment and every
 25 um along it. The channel rows are shorter than the tap pitch, and any row
 segment that ends up without a tap gets one at its centre.
+
+Placement
+---------
+
+Synthesis keeps the hierarchy of every module through technology mapping
+(``SYNTH_HIERARCHICAL`` with no size threshold) and the netlist is flattened
+afterwards (``flow/flatten.tcl``), so that every cell's name begins with its
+unit's instance path, such as ``u_slice3.u_tags_north._0123_``. Only the
+block's own reset registers, a tie cell and twelve buffers and inverters
+(14 cells) carry no unit. Global placement
+holds each unit to its place in the floorplan with a fence:
+
+==================  ==========================================  ==================================================
+Fence               Cells                                       Rectangle
+==================  ==========================================  ==================================================
+slice N             ``u_sliceN`` outside its tag arrays         slice N's channel between the macros' halos, the
+                                                                height of the macro row
+slice N north       ``u_sliceN.u_tags_north``                   slice N's column, from the macros' halo to the
+                                                                north strip
+slice N south       ``u_sliceN.u_tags_south``                   slice N's column, from the core's south edge to
+                                                                the macros' halo
+west                ``u_queue0`` to ``u_queue3``,               from the core's west edge to slice 0's halo
+                    ``u_request_crossbar``
+east                ``u_return_crossbar``                       from slice 3's halo to the core's east edge
+(none)              ``u_fill_unit``, the top level              the north strip, in whole rows sized for these
+                                                                cells at 50%
+==================  ==========================================  ==================================================
+
+A port buffer joins the fence of the cells on its inner net. The global
+placer honours a fence only as the group of a power domain, places the cells
+of each fence on their own within the fence's bounding box, and sees only the
+fence's own cells as obstacles. The fences are therefore disjoint
+rectangles clear of the macros' halos, where the rows stop, with the tap
+cells inside each as members. A power domain can't be removed from a
+database again, so global placement runs in a session of its own on a copy
+(``flow/fenced_place.tcl``) and only the cell locations come back. Buffers
+that the resizer adds during timing-driven placement would belong to no
+fence and be drawn into the north strip, so they are not kept, and the place
+stage repairs the legalised placement. A fanout limit of 32 there builds a
+buffer tree for ``scan_enable``, whose port buffer drives 13,800 pins until
+then.
+
+Cells by unit and column after global placement and legalisation, the
+columns as in the clock tree section below (run 22 without fences, counting
+registers and clock gates, which alone carried their unit's name then; run
+23 with them, counting every cell):
+
+=============  ======  =======  =======  =======  =======  =====  ====================
+Unit           West    Slice 0  Slice 1  Slice 2  Slice 3  East   Own column (22, 23)
+=============  ======  =======  =======  =======  =======  =====  ====================
+Slice 0 (22)   495     1,560    378      114      103      45     58%
+Slice 1 (22)   0       326      1,603    611      117      38     59%
+Slice 2 (22)   0       4        31       1,423    1,237    0      53%
+Slice 3 (22)   298     932      212      645      564      44     21%
+Slice 0 (23)   0       8,182    0        0        0        0      100%
+Slice 1 (23)   0       0        8,182    0        0        0      100%
+Slice 2 (23)   0       0        0        8,182    0        0      100%
+Slice 3 (23)   0       0        0        0        8,182    0      100%
+West (23)      4,054   0        0        0        0        0      100% (82% in run 22)
+East (23)      0       0        0        0        0        6,190  100% (97% in run 22)
+=============  ======  =======  =======  =======  =======  =====  ====================
+
+The wire length after legalisation rose from 396,234 um (run 22) to
+433,263 um (run 23), since the refill and response buses now run from the
+slices to units at the edges instead of meeting them halfway.
 
 Scan and clock gates
 --------------------
@@ -240,9 +308,11 @@ would stop the macro's clock. The balance then runs in two levels:
 1. Gates. A branch is a clock gate with the registers below it, the
    registers of one net of the ungated tree, or a macro. A branch's position
    is the arrival of its latest register, or of the macro's clock pin. The
-   target is the 98th percentile of the registers' branches, and a macro's
-   target is 40 ps earlier, which takes part of its 50 ps input hold off the
-   data paths, where the address and write paths have ample setup slack. A
+   target is the 98th percentile of the registers' branches, for the macros
+   too, since the skew target counts their clock pins. Until run 22 a
+   macro's target was 40 ps earlier, which took part of its 50 ps input hold
+   off the data paths, and the routed skew of run 22 started at the macros,
+   40 ps ahead of the registers' mean. A
    branch that is early by more than 0.7 of a buffer delay gets a chain of
    ``BUFx2`` (LVT) right ahead of its clock pin, one buffer per buffer delay.
    A gate or macro more than 10 ps late, with no chain, is moved to the
@@ -250,7 +320,9 @@ would stop the macro's clock. The balance then runs in two levels:
    most twice, since the wire to the new net can make it late again.
 2. Leaves. Every net that drives register clock pins is a branch, placed by
    the mean arrival of its registers, with the same target. Early leaves get
-   a chain ahead of their registers. Nothing is moved at this level.
+   a chain ahead of their registers, whose last buffer is a ``BUFx4``, since
+   a ``BUFx2`` driving a leaf's registers gave clock pin slews up to 126 ps
+   at TT in run 22. Nothing is moved at this level.
 
 The buffer delay starts at 17 ps for gates and 25 ps for leaves, whose last
 buffer drives all their registers. It is measured once, on the chains of the

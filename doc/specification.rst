@@ -265,7 +265,8 @@ shift   ``scan_clk``         port ``clk``  10 ns   ``scan_enable`` = 1
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. Port
 budgets count from the mean clock arrival at the registers. The flow's own SDC
 leaves ``scan_enable`` free and uses the 943 ps clock, so that the shift paths
-are timed and get hold repair. OpenSTA passes no clock through an ICG whose
+are timed and get hold repair. It gives ``scan_enable`` no input budget,
+since neither sign-off mode times a path from it. OpenSTA passes no clock through an ICG whose
 test enable is held at 1, so case analysis on ``scan_enable`` is used only in
 the sign-off SDCs.
 

@@ -5,6 +5,7 @@
 
 namespace eval clock_balance {
   variable delay_cell BUFx2_ASAP7_75t_L
+  variable leaf_cell BUFx4_ASAP7_75t_L
   variable count 0
 }
 
@@ -122,9 +123,13 @@ proc clock_balance::mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# a chain of delay buffers ahead of clock pins on one net
+# A chain of delay buffers ahead of clock pins on one net. The last buffer
+# of a chain that drives registers or a macro is a BUFx4, since a BUFx2 there
+# gave clock pin slews up to 126 ps at TT (run 22), and a macro's clock pin
+# (about 25 fF) came 40 to 70 ps late on the global routes (run 23).
 proc clock_balance::delay_pins {iterms buffers} {
   variable delay_cell
+  variable leaf_cell
   variable count
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set pins {}
@@ -137,7 +142,9 @@ proc clock_balance::delay_pins {iterms buffers} {
     set y [expr {$y + [$box yMin] / double($dbu) / [llength $iterms]}]
   }
   for {set step 0} {$step < $buffers} {incr step} {
-    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    set strong [expr {[llength $iterms] > 1 || [[[[lindex $iterms 0] getInst] getMaster] isBlock]}]
+    set cell [expr {$step == $buffers - 1 && $strong ? $leaf_cell : $delay_cell}]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [list $x $y] -buffer_name clock_delay_$count -net_name clock_delay_net_$count
     incr count
   }
@@ -188,9 +195,10 @@ proc clock_balance::nearest_net {candidates x y} {
 
 # Branches are the clock gates with the registers below them, the nets of
 # ungated registers and the macros, each with its offset from the target.
-# Leaves are the nets that drive registers. A macro is clocked 40 ps ahead of
-# the registers, which takes part of its 50 ps input hold off the data paths,
-# where the address and write paths have room.
+# Leaves are the nets that drive registers. A macro is balanced to the
+# registers like a clock gate, since the skew target counts macro clock pins
+# too. Its 50 ps input hold falls on the address and write paths, which have
+# room for hold buffers.
 proc clock_balance::branches {clock_net level} {
   set block [ord::get_db_block]
   set branches {}
@@ -206,7 +214,7 @@ proc clock_balance::branches {clock_net level} {
     }
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} {
-        lappend branches [list [list [$inst findITerm clk]] {} -40e-12]
+        lappend branches [list [list [$inst findITerm clk]] {} 0.0]
       }
     }
     set registers [registers_below $clock_net]

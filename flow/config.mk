@@ -19,7 +19,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # first flavour gives the flops and the clock buffers.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
-export SYNTH_HIERARCHICAL = 0
+# Every module keeps its hierarchy through ABC, so that each cell's name
+# starts with its unit's instance path once the netlist is flattened
+# (flow/flatten.tcl). The placement fences find each cell's unit by it.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Yosys's own reader can't size a signal declared in a generate block and
 # driven from a nested one, so the RTL is read through slang.
 export SYNTH_HDL_FRONTEND = slang

@@ -88,7 +88,9 @@ detailed_placement
 
 repair_timing -hold -hold_margin 0 -verbose
 detailed_placement
-optimize_mirroring
+# No mirroring here. The placer's mirroring takes nets of equal wire length
+# in the order of their addresses in memory, so the same database came out
+# with other cells flipped (runs 21 and 22).
 check_placement -verbose
 estimate_parasitics -placement
 

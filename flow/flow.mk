@@ -32,13 +32,13 @@ endef
 
 .PHONY: synth floorplan pdn global place timing check-floorplan flow-ci scan cts groute route eco gds handoff signoff-run FORCE
 
-$(FLOW_OUT)/synth.stamp: $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/flow/config.mk FORCE
+$(FLOW_OUT)/synth.stamp: $(FLOW_RTL) $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/,config.mk flatten.tcl) FORCE
 	$(flow_hash)
 $(FLOW_OUT)/floorplan.stamp: $(FLOW_OUT)/synth.stamp $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl taps.tcl libs.tcl) FORCE
 	$(flow_hash)
 $(FLOW_OUT)/pdn.stamp: $(FLOW_OUT)/floorplan.stamp $(FLOW_ROOT)/flow/pdn.tcl FORCE
 	$(flow_hash)
-$(FLOW_OUT)/global.stamp: $(FLOW_OUT)/pdn.stamp $(addprefix $(FLOW_ROOT)/flow/,global_place.tcl constraints.tcl) $(FLOW_SDC) FORCE
+$(FLOW_OUT)/global.stamp: $(FLOW_OUT)/pdn.stamp $(addprefix $(FLOW_ROOT)/flow/,global_place.tcl fenced_place.tcl fences.tcl constraints.tcl) $(FLOW_SDC) FORCE
 	$(flow_hash)
 $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/global.stamp $(FLOW_ROOT)/flow/place.tcl FORCE
 	$(flow_hash)
@@ -57,9 +57,16 @@ $(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/eco.stamp FORCE
 $(FLOW_OUT)/handoff.stamp: $(FLOW_OUT)/eco.stamp $(addprefix $(FLOW_ROOT)/flow/,handoff.tcl handoff_timing.tcl) $(FLOW_ROOT)/constraints/func.sdc FORCE
 	$(flow_hash)
 
-# synthesis in ORFS
+# synthesis in ORFS with each unit's hierarchy kept, then flattened
+# (flow/flatten.tcl) ahead of the database, which ORFS then reads
 $(FLOW_OUT)/results/1_synth.odb: $(FLOW_OUT)/synth.stamp
 	$(ORFS) clean_synth
+	$(ORFS) $(FLOW_OUT)/results/1_2_yosys.v
+	mv $(FLOW_OUT)/results/1_2_yosys.v $(FLOW_OUT)/results/1_2_yosys_hier.v
+	LIB_FILES="$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" DESIGN_NAME=cluster_icache \
+	  FLATTEN_INPUT=$(FLOW_OUT)/results/1_2_yosys_hier.v FLATTEN_OUTPUT=$(FLOW_OUT)/results/1_2_yosys.v \
+	  FLATTEN_REPORT=$(FLOW_OUT)/reports/synth_flat_stat.txt \
+	  yosys -q -l $(FLOW_OUT)/logs/1_2_flatten.log -c $(FLOW_ROOT)/flow/flatten.tcl
 	$(ORFS) synth
 	cp $(FLOW_OUT)/results/1_2_yosys.v $(FLOW_OUT)/results/1_synth.v
 

@@ -50,9 +50,16 @@ puts "scan: [expr {[llength $flops] / 3}] flops swapped to SDFH, $gates clock ga
 
 source [file join [file dirname [info script]] constraints.tcl]
 
-# global placement
+# global placement within fences
+# The fences can't be taken out of a database again (a power domain stays),
+# so global placement runs in a session of its own on a copy, and only the
+# locations come back.
 buffer_ports
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+write_db $::env(FLOW_BUILD)/global_input.odb
+exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+  [file join [file dirname [info script]] fenced_place.tcl] >@ stdout 2>@ stderr
+source [file join [file dirname [info script]] fences.tcl]
+puts "global placement: [fences::read_locations $block $::env(FLOW_BUILD)/global_locations.txt] cells placed"
 estimate_parasitics -placement
 
 # legalised here so that the CI checks see a legal placement

@@ -32,8 +32,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 
+# Margins are the changes measured from the end of this stage to sign-off in
+# run 22: setup lost 40.7 ps and hold 11.1 ps on the routed, extracted design.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
@@ -44,8 +46,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # stitched by clock leaf, run 11 left 136 misses after
 # the bulk pass, none on a scan input, mostly refill data behind l2_fill_data,
 # and the resizer mended them with 60 buffers in 14 s. With a margin of 10 ps
-# (run 12) it stuck at a scan enable pin at +2.7 ps for over 500 iterations,
-# so it repairs without margin and the hold ECO mends what extraction shows.
+# it stuck at a scan enable pin at +2.7 ps for over 500 iterations in run 12;
+# with the fences and the scan enable tree it took on 1,211 endpoints at a
+# margin of 11 ps and went on without sticking (run 23).
 # The incremental route starts ahead of the inserts: nets made before it are
 # unknown to the router, and legalisation then crashed in addDirtyNet.
 source [file join [file dirname [info script]] scan_hold.tcl]
@@ -56,7 +59,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin 0 -verbose
+repair_timing -hold -hold_margin 11 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
 

@@ -66,8 +66,14 @@ foreach {field width} {warp 8 data 256} {
 place_edge_pins east $east {M4 M6} $core_bottom $b0_top
 
 # l2 request and refill, north
-set north [list l2_req_valid l2_req_ready {*}[bus_bits l2_req_line 33] l2_fill_valid l2_fill_config \
-  {*}[bus_bits l2_fill_beat 2] {*}[bus_bits l2_fill_line 33] {*}[bus_bits l2_fill_data 256]]
+# The request and refill controls sit at the centre of the edge, between
+# the two halves of the refill data, since l2_req_ready reaches every slice
+# through the request queue's pop in the same cycle. At the west end it left
+# slice 3's waiting registers 165 um away.
+set refill_data [bus_bits l2_fill_data 256]
+set north [list {*}[lrange $refill_data 0 127] {*}[bus_bits l2_req_line 33] l2_req_valid l2_req_ready \
+  l2_fill_valid l2_fill_config {*}[bus_bits l2_fill_beat 2] {*}[bus_bits l2_fill_line 33] \
+  {*}[lrange $refill_data 128 end]]
 place_edge_pins north $north {M5 M7} $core_left $core_right
 
 # clock, reset and scan, south, with the clock at the centre

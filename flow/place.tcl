@@ -4,12 +4,16 @@ source [file join [file dirname [info script]] constraints.tcl]
 estimate_parasitics -placement
 
 # repair
+# Global placement keeps none of the resizer's buffers, so the scan enable
+# net still drives all 13,800 of its pins from its port buffer here. A fanout
+# limit makes the resizer build a tree for it.
+set_max_fanout 32 [current_design]
 repair_design -verbose
 repair_timing -setup -verbose -setup_margin 0 -repair_tns 100
 
 # legalise
+# No mirroring, which doesn't repeat from run to run (flow/cts.tcl).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -34,7 +34,7 @@ mkdir -p build/ci
 
 step lock signoff lock
 step function verdict build/ci/function.log signoff run "$config" --only lock,design,bench,coverage,mutants
-step flow make flow-ci
+step flow make flow-ci FLOW_CORES=8
 step early verdict build/ci/early.log signoff run "$config" --early build/flow/global.odb
 
 for name in "${failures[@]}"; do
