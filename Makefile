@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/cluster_icache.toml
 BUILD := build
 
-.PHONY: all bench mutants early ci signoff picture pictures clean
+.PHONY: all bench mutants early ci signoff picture pictures pin-table pins-test clean
 
 all: place
 
@@ -14,6 +14,7 @@ mutants:
 
 include protocol/model.mk
 include flow/flow.mk
+include flow/b0.mk
 include scripts/checks.mk
 
 early: place
@@ -43,5 +44,15 @@ pictures: $(PICTURE_DB)
 	scripts/picture.sh unit $< runs/placement_units.png
 	scripts/picture.sh clock $< runs/clock_tree.png
 
+# pin table of a database, and the pin comparison seen to fail on damaged
+# copies of one
+PINS_DB ?= $(BUILD)/flow/eco.odb
+pin-table: $(PINS_DB)
+	mkdir -p $(BUILD)/checks
+	scripts/pin_table.tcl $< $(BUILD)/checks/pins.csv
+
+pins-test: $(PINS_DB)
+	tests/pins/run.sh $< $(BUILD)/checks/pins
+
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model
+	rm -rf $(BUILD)/flow $(BUILD)/b0 $(BUILD)/signoff $(BUILD)/model

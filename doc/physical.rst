@@ -450,6 +450,117 @@ misses are printed and left, and ``eco.odb`` is the routed database as it
 was. On run 8's routed database the stage then printed its 601 pins and
 added no buffer.
 
+B0 revision
+-----------
+
+B0 is the same design in a lower outline. It is built from A0's final netlist
+and layout (``eco.v`` and ``eco.odb`` in A0's build folder) into a build folder
+of its own, ``build/b0``, and its netlist may differ from A0's only by sizing
+and buffering that keep it equivalent. ``signoff/cluster_icache_b0.toml``
+judges it as the design ``cluster_icache_b0`` and holds its ports, logic and
+pin order to A0's final database.
+
+Outline
+~~~~~~~
+
+The B0 core keeps A0's width and its west, east and south edges. The north
+edge is lowered by the B0 strip (see B0 strip above), which the floorplan
+stage derives from A0's database. The die keeps the 2.16 um margin on every
+side.
+
+==============================  ===============================  ===============================
+Quantity                        A0                               B0
+==============================  ===============================  ===============================
+Core                            204.066 x 136.080 um             204.066 x 128.790 um
+Core area                       27,769.3 um2                     26,281.7 um2
+Free area (core less macros)    16,533.5 um2                     15,045.8 um2
+Die                             208.386 x 140.400 um             208.386 x 133.110 um
+Die area                        29,257.4 um2                     27,738.3 um2
+North band                      y 107.760 to 138.240 um          y 107.760 to 130.950 um
+==============================  ===============================  ===============================
+
+The strip is round(16,533.5 / 11 / 204.066 / 0.27) = 27 rows, or 7.29 um. The
+B0 die area is the sign-off goal of ``cluster_icache_b0``. With the same cells
+the utilisation rises by the ratio of the free areas, about 11 to 10.
+
+Floorplan
+~~~~~~~~~
+
+``floorplan_b0.tcl`` reads A0's final netlist and, beside it, A0's final
+database. The fillers and taps that the netlist carries belong to A0's rows
+and are removed. Die, core, rows and tracks are made as in A0 with the lower
+north edge, and every macro takes its location and orientation from A0's
+database, so the macro row stays centred below the B0 north edge. Every signal
+pin takes the shapes of its A0 pin. Pins on A0's north edge are moved down by
+the strip and keep their x, layer and order, and the west, east and south pins
+are not moved. ``taps.tcl`` then places the taps of B0's rows, and the power
+grid is A0's ``pdn.tcl``.
+
+The stage stops when a cell of the netlist is missing from A0's database or is
+another cell there, when the two hold different numbers of cells, when an A0
+pin touches other than one edge of the die, and when B0's die, core, macros or
+rows differ from A0's other than by the strip at the north edge.
+
+Netlist and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+A0's clock tree buffers, balance chains, hold buffers and scan chains stay in
+the netlist as they are. Every cell starts at its A0 location. In the north
+band, from the top of the macro row to the north edge, the cell origins are
+scaled in y from A0's top row to B0's (by 0.7587), so that the cells keep
+their order, their neighbours and their distance to the macros, and the
+placement is then legalised. No fences are used, because the cells start from
+A0's fenced placement and only the legaliser moves them.
+
+The tree is not built again. A new tree would replace A0's clock buffers, and
+the scan chains of A0 are stitched by clock leaf, so a new tree would call for
+a new stitch and a new scan order. The chains are therefore left as they are,
+and the tree stage traces them and stops if any chain differs from A0's chain
+file in its flops or their order. Buffers and inverter pairs on the links are
+not compared. Repair is by sizing and buffering only. The resizer runs without
+pin swaps, gate cloning and buffer removal, and hold on the scan links is
+mended with ``BUFx2`` chains as in A0. Global routing, detailed routing and the
+hold ECO are A0's stages, run on B0's databases.
+
+==============  ======================================  ====================
+Target          Scripts                                 Database
+==============  ======================================  ====================
+b0-floorplan    ``floorplan_b0.tcl``, ``taps.tcl``      ``floorplan.odb``
+b0-pdn          ``pdn.tcl``                             ``pdn.odb``
+b0-global       ``global_b0.tcl``                       ``global.odb``
+b0-place        ``place_b0.tcl``                        ``placed.odb``
+b0-cts          ``clock_b0.tcl``, ``scan_hold.tcl``,    ``cts.odb``,
+                ``scan_trace.tcl``, ``scan_order.tcl``  ``scan_chains.txt``
+b0-groute       ``global_route.tcl``                    ``groute.odb``
+b0-route        ``route.tcl``                           ``final.odb``
+b0-eco          ``eco.tcl``                             ``eco.odb``
+b0-gds          ORFS's KLayout merge                    ``eco.gds``
+b0-pins         ``scripts/compare_pins.tcl``            on ``pdn.odb``
+b0-report       ``report.tcl``                          on ``global.odb``
+b0-congestion   ``band_congestion.tcl``                 on ``global.odb``
+b0-signoff-run  the flow to ``b0-gds``, then sign-off   ``build/signoff/b0``
+==============  ======================================  ====================
+
+``B0_FROM`` names A0's build folder (``build/flow`` by default) and
+``B0_BUILD`` B0's. A0's files are hashed into B0's stamps but are not
+prerequisites, so that no B0 target rebuilds A0.
+
+Supply feed points
+~~~~~~~~~~~~~~~~~~
+
+Sign-off feeds each supply net on every second M7 strap, counted from the
+west, at y = 10, 30, 50 um and so on wherever the strap reaches, at the
+strap's centre line. ``scripts/power_sources.tcl`` prints these points from a
+routed database as the ``[power]`` section of a configuration, and
+``make check-power-sources`` compares the section of each configuration with
+what the script prints from its routed database (``build/flow/eco.odb`` for
+A0, ``build/b0/eco.odb`` for B0). From run 22's ``eco.odb`` the script prints
+the 70 points of each net that ``cluster_icache.toml`` lists. B0 has the same
+straps, each ending at y = 130.959 um, so its section holds the same points.
+
+Run 25 (runs/r25_b0_trial.rst) tried the B0 stages through the tree on
+run 22's final database.
+
 GDS and hand-off views
 ----------------------
 
