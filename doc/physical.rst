@@ -450,6 +450,19 @@ misses are printed and left, and ``eco.odb`` is the routed database as it
 was. On run 8's routed database the stage then printed its 601 pins and
 added no buffer.
 
+Run 22's hold misses at sign-off were all ``l2_fill_data`` into the fill
+unit's refill data register (``fill_data``), 54 endpoints at FF. On the worst
+of them the input delay counted from a clock arrival of 320.4 ps, and the
+register's clock arrived at 382.7 ps: the refill data gate's output rose at
+281.5 ps, and the three buffer levels below it, which the gate's 256
+registers need, took another 101 ps. The data reached the register through
+the port buffer, a hold buffer and one gate at 381.4 ps. The register sits
+late in the tree and its input path is short, so it has the least hold room
+of all inputs, while its setup at SS had little room left for the ECO's
+buffers. Since run 24 the global-route stage repairs hold with the 11 ps that
+hold lost after it in run 22, which puts buffers on these inputs while setup
+still has room on the global routes.
+
 B0 revision
 -----------
 

@@ -5,7 +5,7 @@ Each row is a run that decided something. Slack is in picoseconds, for the
 flow's SDC at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of
 setup uncertainty, clocks ideal until the clock tree exists, and hold at the
 fast corner. Area is the standard-cell area, macros excluded, from synthesis
-for runs 1 and 2, after the tree for runs 3 and 6, after global routing for runs 7, 11, 13, 20 and 23, at the end of the tree stage for run 17, and after routing for runs 8, 12, 18, 21 and 22. A dash means that the
+for runs 1 and 2, after the tree for runs 3 and 6, after global routing for runs 7, 11, 13, 20, 23 and 24, at the end of the tree stage for run 17, and after routing for runs 8, 12, 18, 21 and 22. A dash means that the
 stage was not reached or the figure was not taken. Runs 5 and 6 are trials on
 run 4's databases: run 5 is run 4's tree routed globally with the new layer
 capacities (slack on the global routes before repair), and run 6 is the
@@ -43,7 +43,10 @@ database after the ECO. Run 22 is ``make signoff`` of run 21's final flow,
 run once from a clean clone to its end, with the same figures. Run 23 is the
 flow with the slice fences through the global-route stage in a scratch
 folder, with the figures of the end of its global-route stage (margins of
-40 ps and 11 ps). Run 25 is the B0 stages through the tree on run 22's final
+40 ps and 11 ps). Run 24 is ``make signoff`` of the fences from a clean
+clone, stopped after its router's tenth pass, with the
+figures of the end of its global-route stage and the router's count after
+its last pass. Run 25 is the B0 stages through the tree on run 22's final
 database, with the figures of the end of B0's tree stage.
 
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
@@ -72,6 +75,7 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 21     c97ea3d        sign-off (routed)    -52.7   -724.9   -3.0    0         0       8,637     r21_signoff_routed.rst
 22     c97ea3d        sign-off (routed)    -55.0   -1942    -14.3   0         0       8,621     r22_signoff_uninterrupted.rst
 23     c97ea3d        global route         -54.0   -1256    +3.2    0         --      9,808     r23_slice_fences.rst
+24     c97ea3d        route (stopped)      -32.8   -180.1   +7.2    0         2,225    9,867     r24_signoff_fences.rst
 25     c97ea3d        B0 clock tree        +0.1    --       -1.7    --        --      --        r25_b0_trial.rst
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 
