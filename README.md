@@ -130,7 +130,7 @@ corners and its port register spread at SS; its scan shift, four-state,
 SLVT and floorplan checks passed.
 
 Run 24's `make signoff FLOW_CORES=12 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`
-of commit `5e0be8e` started from a clean clone at 10:21 beside other work
+of commit `5e0be8e` started from a clean clone beside other work
 on the machine. Synthesis to the end of the tree took 51 minutes (global
 placement 36 of them) and the global-route stage 43. Its router's first
 three passes left 33,090, 10,999 and 10,088 violations (run 20's: 20,559,
