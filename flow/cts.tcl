@@ -39,16 +39,27 @@ detailed_placement
 clock_trunk::release $trunk
 
 # macros on the register tree
-# Each macro's clock pin goes on the ungated tree net whose driver is nearest,
-# and is then balanced with the clock gates. A gated net is never used, since
-# it would stop the macro's clock.
+# Each macro's clock pin goes on the latest ungated tree net within 40 um that
+# arrives 20 ps or more ahead of the registers' 98th percentile, or on the
+# nearest one where none does, and is then balanced with the clock gates. On
+# the nearest net the macros' balance chains ran to 6 to 13 buffers (run 24).
+# A gated net is never used, since it would stop the macro's clock.
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
 estimate_parasitics -placement
 set candidates [clock_balance::candidates $clock_net]
+set arrivals [lsort -real [dict values [clock_balance::register_arrivals core_clk]]]
+set latest [expr {[lindex $arrivals [expr {int(0.98 * ([llength $arrivals] - 1))}]] - 20e-12}]
+set reach [expr {40 * [$block getDbUnitsPerMicron]}]
 foreach inst $macros {
   set box [[$inst findITerm clk] getBBox]
-  clock_balance::connect [$inst findITerm clk] [clock_balance::nearest_net $candidates [$box xMin] [$box yMin]]
+  set best [clock_balance::earlier_net $candidates [$box xMin] [$box yMin] $latest $reach]
+  if {[llength $best]} {
+    set net [lindex $best 0]
+  } else {
+    set net [clock_balance::nearest_net $candidates [$box xMin] [$box yMin]]
+  }
+  clock_balance::connect [$inst findITerm clk] $net
 }
 
 # branch balance

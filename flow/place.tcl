@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] libs.tcl]
 read_db $::env(FLOW_BUILD)/global.odb
 source [file join [file dirname [info script]] constraints.tcl]
+source [file join [file dirname [info script]] fill_branches.tcl]
+fill_branches::insert [ord::get_db_block]
 estimate_parasitics -placement
 
 # repair
