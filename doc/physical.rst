@@ -185,6 +185,20 @@ The wire length after legalisation rose from 396,234 um (run 22) to
 433,263 um (run 23), since the refill and response buses now run from the
 slices to units at the edges instead of meeting them halfway.
 
+Each bit of the fill unit's write data drives one data macro in every
+slice, four pins spread over the whole macro row. Left to the resizer, each
+such net became a chain of ``BUFx12f`` and ``BUFx6f`` buffers that crossed
+the row at mid height, so that 774 buffers stood in the slice channels
+between the macros' pins, up to 306 in one channel (run 24). The place stage
+therefore gives every such net one ``BUFx2`` (RVT) for each slice at the north
+mouth of the slice's channel, two rows above the macros, which drives that
+slice's macro pin (``flow/fill_branches.tcl``). The long part of the net then
+runs in the north band, where the resizer buffers it further. On run 24's
+global placement this added 1,024 buffers on 256 nets, the place stage's
+repair added 2,715 buffers instead of 3,271, and the cell area in the four
+channels after legalisation was 56, 58, 64 and 54% of the channel against 58,
+63, 69 and 56%.
+
 Scan and clock gates
 --------------------
 
@@ -301,9 +315,15 @@ arrival of the registers behind one gate ranged from 363 to 512 ps at the slow
 corner, while the registers behind any one gate were mostly within 10 ps of
 each other. The branches are therefore balanced after the tree is built, from
 the arrivals measured at the slow corner with the tree's estimated parasitics.
-First each macro's clock pin is connected to the net of the ungated tree whose
-driver is nearest the pin. A net behind a clock gate is never used, since it
-would stop the macro's clock. The balance then runs in two levels:
+First each macro's clock pin is connected to the latest net of the ungated
+tree within 40 um whose arrival is at least 20 ps ahead of the registers'
+98th percentile, or to the net whose driver is nearest the pin where no net
+qualifies. A net behind a clock gate is never used, since it would stop the
+macro's clock. On the nearest net the macros' balance chains ran to 6 to 13
+buffers in run 24. On that run's scan database the latest qualifying net
+left the gate branches from -110.5 to +47.1 ps of a 643.3 ps target with 937
+balance buffers, against -225.1 to +10.8 ps of 651.4 ps with 1,071 buffers.
+The balance then runs in two levels:
 
 1. Gates. A branch is a clock gate with the registers below it, the
    registers of one net of the ungated tree, or a macro. A branch's position
@@ -412,43 +432,68 @@ M1 obstructions that can meet wires that are already routed, so they are not
 used. The taps stay in place. The stage writes ``final.odb``, ``final.def`` and
 ``final.v``, and traces the scan chains again.
 
-Hold ECO
---------
+ECO
+---
 
-The ``eco`` stage mends hold on the routed database. A first session
-extracts the routed wires with the platform's OpenRCX rules, reads the one set
-of parasitics for both corners, and finds every data pin that misses hold
-with less than 5 ps of margin at either corner (``eco_find.tcl``). Each such
-pin is to get a chain of ``BUFx2`` (LVT) right ahead of it, one buffer for
-each 10 ps of the miss and margin, but no more than its setup slack at the
-slow corner allows at 25 ps a buffer; a pin that is short of room is printed
-and stays a miss, as does a hold miss at an output port. Extraction drops the
-router's patches from the database in memory, so the edits are made in a
-second session that reads the routed database afresh: the fillers are
-removed, every placed cell is locked so that only the new buffers move in
-legalisation, and the nets that lost a pin lose their wires and get new
-global routes by an incremental global route. Every signal wire is then
-removed, and the detailed router routes the whole design again from its
-global routes, to no violation or its twentieth pass as in the route stage.
-With the untouched wires kept, the router stopped in its first pass with
-DRT-1231 (a pin without an access point) on a scan enable pin of a tag
-register whose net had not changed, and it did so again when the nets of
-the 884 cells within a row and 1 um of the new buffers were routed again as
-well (run 21). Routed in full, the 118 buffers of run 21 took seven passes
-and 21 minutes to no violation, and the 45 of run 22 six passes and 20
-minutes. Antennas are checked, and the rows are
-filled again. The stage writes
-``eco.odb``, ``eco.def`` and ``eco.v``, which the GDS, the hand-off views,
-sign-off and the project's checks read, traces the scan chains again, and
-reports the timing of the result in a third session.
+The ``eco`` stage repairs the routed database in rounds. A round measures
+the database in a session of its own: the routed wires are extracted with
+the platform's OpenRCX rules, the one set of parasitics is read for both
+corners, and the session writes the worst setup and hold slack, the failing
+endpoints and their sum at each corner, the pins over Liberty's slew and
+capacitance limits, and the SLVT share (``flow/eco_find.tcl``). A second
+session repairs the same database on those parasitics and routes it, since
+extraction drops the router's patches from the database in memory:
 
-In run 8 the router's one pass worked the whole die again, since the routed
-database still had violations, and ended with 8,181 against the 5,195 it
-started from, after 36 minutes. The stage therefore mends nothing when the
-route stage's violation report (``route_drc.rpt``) lists any violation: the
-misses are printed and left, and ``eco.odb`` is the routed database as it
-was. On run 8's routed database the stage then printed its 601 pins and
-added no buffer.
+1. Setup, by Vt swap and sizing only (``repair_timing -sequence
+   vt_swap,sizeup``), while every net still has its wires. New buffers would
+   be judged on placement estimates, which gave +0.2 ps in a trial round on
+   run 22's database and -44.2 ps once routed and extracted. Swaps to SLVT
+   stop once SLVT reaches 32% of the cells.
+2. Slew and capacitance (``repair_design``), with the slew held to 290 ps
+   against Liberty's 320 ps, since some scan enable pins of the tag registers
+   are 7% slower at FF than at SS. New nets are estimated at 1.7 times the
+   platform's wire resistance and capacitance: in the same trial a net of 13
+   loads over 100 um was routed 245 um for a half perimeter of 146 um. A net
+   of more than 16 loads that still has a pin over the limit is split into
+   groups of up to 16 loads by halving its extent, each group behind a
+   ``BUFx4f``.
+3. Hold (``repair_timing -hold``), with the platform's wire values, since the
+   hold buffers stand at their loads.
+
+Registers and clock gates keep their cells and the clock nets their
+drivers. Every unchanged cell is locked while the new and resized cells are
+legalised, and a Vt swap within one layout does not count as a change. The
+nets that are new, have other pins or touch a changed cell lose their wires
+and get global routes by an incremental global route, and the detailed
+router routes them and mends the violations around them, to no violation or
+its twentieth pass as in the route stage. Antennas are checked, and the rows
+are filled again.
+
+The router works on boxes of seven gcells and takes a pin into every box
+where the pin's own wire meets it. Where none of the pin's access points lies
+in that box, it stops with DRT-1231 (a pin without an access point): in run
+21 a scan enable pin reached 5 nm into the box west of its access point, and
+its M2 wire ended on the edge. Every net whose wire meets one of its pins on
+M2 or above across a gcell edge from the pin's access points is therefore
+routed again from its guides as well. Should the router still stop with
+DRT-1231, the pin is read from the router's log, its net loses its wires and
+the route runs again, up to eight times. Until run 22 the stage routed every
+signal net again instead (20 minutes for 45 hold buffers), which also moved
+every clock wire after the tree had been balanced.
+
+A round is kept when it leaves fewer failing endpoints and pins over a limit
+than the round before and no more negative slack in sum, and the stage ends
+after a clean round, a round that is not kept, or its third round. A round
+whose route leaves violations is not kept. The stage writes the kept
+round's database as ``eco.odb``, ``eco.def`` and ``eco.v``, which the GDS,
+the hand-off views, sign-off and the project's checks read, and traces the
+scan chains again.
+
+In run 8 the router's first pass worked the whole die again, since the
+routed database still had violations, and ended with 8,181 against the
+5,195 it started from, after 36 minutes. The stage therefore repairs
+nothing when the route stage's violation report (``route_drc.rpt``) lists
+any violation, and ``eco.odb`` is then the routed database as measured.
 
 Run 22's hold misses at sign-off were all ``l2_fill_data`` into the fill
 unit's refill data register (``fill_data``), 54 endpoints at FF. On the worst

@@ -1,103 +1,89 @@
-# Hold ECO on the routed database
-# The misses are found in a session of their own (flow/eco_find.tcl), since
-# extraction drops the router's patches. Each such data pin gets its chain of
-# BUFx2 right ahead of it. The fillers are removed, every placed cell is
-# locked so that only the new buffers move in legalisation, the nets that
-# lost a pin lose their wires and get new global routes, and then every
-# signal net is routed again by the detailed router from its global route,
-# to no violation or the twentieth pass as in the route stage
-# (-droute_end_iter counts from 0 and includes its last pass). The rows are
-# filled again, and the timing of the result is reported in a last session of
-# its own, after the database is written.
+# ECO on the routed database
+# Each round extracts the latest database, repairs setup, slew, capacitance
+# and hold on those parasitics, and routes the changed nets again, along with
+# the nets whose old wires would stop the router. Other wires move only where
+# the router mends its own violations. The stage ends on a clean round, after
+# its last round, or on a round that leaves no fewer misses or more negative
+# slack than the one before, whose database is then kept.
 set eco_dir [file dirname [info script]]
-proc eco_session {mode input} {
+proc eco_session {mode input round args} {
   set ::env(ECO_FIND) $mode
   set ::env(ECO_INPUT) $input
+  set ::env(ECO_ROUND) $round
+  foreach {name value} $args {
+    set ::env($name) $value
+  }
+  set start [clock seconds]
   exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) \
     [file join $::eco_dir eco_find.tcl] >@ stdout 2>@ stderr
+  puts "eco: $mode session of round $round, [expr {([clock seconds] - $start + 30) / 60}] min"
 }
-eco_session find final.odb
 
-source [file join $eco_dir corners.tcl]
-read_db $::env(FLOW_BUILD)/final.odb
-set ::clock_tree_built 1
-source [file join $eco_dir constraints.tcl]
-source [file join $eco_dir write_layout.tcl]
-set_propagated_clock [all_clocks]
-source $::env(FLOW_BUILD)/eco_misses.tcl
+# negative slack summed over the failing endpoints, setup and hold at both corners, in ps
+proc eco_total {figures} {
+  set total 0.0
+  foreach corner {slow fast} {
+    foreach key {setup_total hold_total} {
+      set total [expr {$total + [dict get $figures $corner $key]}]
+    }
+  }
+  return $total
+}
+
+# failing endpoints and pins over a limit, at both corners
+proc eco_misses {figures} {
+  set misses 0
+  foreach corner {slow fast} {
+    foreach key {setup_ends hold_ends slew cap} {
+      incr misses [dict get $figures $corner $key]
+    }
+  }
+  return $misses
+}
+
+proc eco_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+eco_session measure final.odb 0
+source $::env(FLOW_BUILD)/eco_figures.tcl
+set best final.odb
+set best_round 0
 
 # On a database that the route stage left with violations, the router's
 # first pass works the whole die again: in run 8 it took 36 minutes and left
-# 8,181 violations against 5,195. The misses are then listed and left.
-set report [open $::env(REPORTS_DIR)/route_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
-if {[llength $misses] && $violations} {
-  puts "eco: [expr {[llength $misses] / 2}] pins left unmended, since the routed database has $violations router violations"
-  set misses {}
+# 8,181 violations against 5,195. Such a database is measured and left.
+set violations [eco_violations $::env(REPORTS_DIR)/route_drc.rpt]
+set rounds [expr {$violations ? 0 : 3}]
+if {$violations} {
+  puts "eco: no repair, since the routed database has $violations router violations"
 }
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set added 0
-if {[llength $misses]} {
-  remove_fillers
-  estimate_parasitics -placement
-  global_route -start_incremental
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend placed $inst
-    }
+for {set round 1} {$round <= $rounds && [eco_misses $figures]} {incr round} {
+  eco_session repair $best $round ECO_SPEF eco_$best_round.spef ECO_OUTPUT eco_$round.odb
+  set violations [eco_violations $::env(REPORTS_DIR)/eco_${round}_drc.rpt]
+  if {$violations} {
+    puts "eco: round $round left $violations router violations, round $best_round is kept"
+    break
   }
-  # the nets that lose a pin to a new buffer; the buffers' own nets are new
-  set touched {}
-  foreach {name count} $misses {
-    set pin [get_pins $name]
-    set iterm [sta::sta_to_db_pin $pin]
-    set location [lmap value [[$iterm getInst] getLocation] {expr {$value / double($dbu)}}]
-    lappend touched [$iterm getNet]
-    for {set step 0} {$step < $count} {incr step} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location $location -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-      incr added
-    }
+  set misses [eco_misses $figures]
+  set total [eco_total $figures]
+  eco_session measure eco_$round.odb $round
+  source $::env(FLOW_BUILD)/eco_figures.tcl
+  if {[eco_misses $figures] >= $misses || [eco_total $figures] < $total} {
+    puts [format "eco: round %d leaves %d misses and %.1f ps against %d and %.1f ps, round %d is kept" \
+      $round [eco_misses $figures] [eco_total $figures] $misses $total $best_round]
+    break
   }
-  detailed_placement
-  foreach inst $placed {
-    $inst setPlacementStatus PLACED
-  }
-  foreach net [lsort -unique $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-  # With the untouched nets' wires kept, the router stopped with DRT-1231 on
-  # a pin of an untouched net in its first pass, with or without the nets of
-  # the cells beside the new buffers routed again (run 21). Every signal wire
-  # is therefore routed again from its global route.
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 19 -verbose 1
-  if {[check_antennas -report_file $::env(REPORTS_DIR)/antenna_eco.rpt]} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 19 -verbose 1
-  }
-  filler_placement [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
+  set best eco_$round.odb
+  set best_round $round
 }
-puts "eco: $added buffers"
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-check_placement -verbose
-global_connect
+puts "eco: round $best_round is the result"
+
+read_db $::env(FLOW_BUILD)/$best
+source [file join $eco_dir write_layout.tcl]
 write_layout eco eco
-
-eco_session report eco.odb
+file copy -force $::env(FLOW_BUILD)/eco_$best_round.spef $::env(FLOW_BUILD)/eco.spef
