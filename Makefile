@@ -15,6 +15,7 @@ mutants:
 include protocol/model.mk
 include flow/flow.mk
 include flow/b0.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 early: place

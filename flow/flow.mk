@@ -105,16 +105,21 @@ $(FLOW_OUT)/eco.gds: $(FLOW_OUT)/gds.stamp | $(FLOW_OUT)/eco.odb
 	cp $(FLOW_OUT)/results/6_final.gds $@
 
 # abstract, parasitics and one timing model a corner, from an SDC without
-# driving cells, which write_timing_model would count into every arc
-$(FLOW_OUT)/handoff/cluster_icache_fast.lib: $(FLOW_OUT)/handoff.stamp | $(FLOW_OUT)/eco.gds
+# driving cells, which write_timing_model would count into every arc; the
+# arguments are the flow command and the build folder of a revision
+define handoff_views
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $(FLOW_ROOT)/constraints/func.sdc > $(@D)/cluster_icache.sdc
-	$(call flow_stage,handoff)
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_slow HANDOFF_CORNER=slow
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_fast HANDOFF_CORNER=fast
-	cp $(FLOW_OUT)/eco.v $(@D)/cluster_icache.v
-	cp $(FLOW_OUT)/eco.def $(@D)/cluster_icache.def
-	cp $(FLOW_OUT)/eco.gds $(@D)/cluster_icache.gds
+	$(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff
+	$(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_slow HANDOFF_CORNER=slow
+	$(1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_fast HANDOFF_CORNER=fast
+	cp $(2)/eco.v $(@D)/cluster_icache.v
+	cp $(2)/eco.def $(@D)/cluster_icache.def
+	cp $(2)/eco.gds $(@D)/cluster_icache.gds
+endef
+
+$(FLOW_OUT)/handoff/cluster_icache_fast.lib: $(FLOW_OUT)/handoff.stamp | $(FLOW_OUT)/eco.gds
+	$(call handoff_views,$(ORFS),$(FLOW_OUT))
 
 synth: $(FLOW_OUT)/results/1_synth.odb
 floorplan: $(FLOW_OUT)/floorplan.odb

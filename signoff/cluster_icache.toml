@@ -34,6 +34,23 @@ what = "unread_input"
 names = ["fetch0_addr[0]", "fetch0_addr[1]", "fetch0_addr[2]", "fetch0_addr[3]", "fetch0_addr[4]", "fetch1_addr[0]", "fetch1_addr[1]", "fetch1_addr[2]", "fetch1_addr[3]", "fetch1_addr[4]", "fetch2_addr[0]", "fetch2_addr[1]", "fetch2_addr[2]", "fetch2_addr[3]", "fetch2_addr[4]", "fetch3_addr[0]", "fetch3_addr[1]", "fetch3_addr[2]", "fetch3_addr[3]", "fetch3_addr[4]"]
 reason = "fetch address bits 4 to 0 are ignored: a fetch returns a whole line"
 
+# committed hand-off views, held to the ones just built (make views)
+[[rebuilt]]
+committed = "views/a0/*.lef"
+built = "$flow/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/a0/*.lib"
+built = "$flow/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/a0/*.sdc"
+built = "$flow/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/a0/*.csv"
+built = "$flow/handoff/*.csv"
+
 # feed points on every second M7 strap of each net, 20 um apart along it
 [power]
 sources.VDD = [

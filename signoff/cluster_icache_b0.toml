@@ -48,6 +48,23 @@ keep = ["ports", "logic", "pin_order"]
 figure = "die_area_um2"
 max = 27738.3
 
+# committed hand-off views, held to the ones just built (make views)
+[[rebuilt]]
+committed = "views/b0/*.lef"
+built = "$flow/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/b0/*.lib"
+built = "$flow/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/b0/*.sdc"
+built = "$flow/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/b0/*.csv"
+built = "$flow/handoff/*.csv"
+
 # printed by scripts/power_sources.tcl from the routed database:
 # every second M7 strap of each net, points 20 um apart along it
 [power]
