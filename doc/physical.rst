@@ -192,12 +192,38 @@ the row at mid height, so that 774 buffers stood in the slice channels
 between the macros' pins, up to 306 in one channel (run 24). The place stage
 therefore gives every such net one ``BUFx2`` (RVT) for each slice at the north
 mouth of the slice's channel, two rows above the macros, which drives that
-slice's macro pin (``flow/fill_branches.tcl``). The long part of the net then
+slice's macro pin (``flow/branches.tcl``). The long part of the net then
 runs in the north band, where the resizer buffers it further. On run 24's
 global placement this added 1,024 buffers on 256 nets, the place stage's
 repair added 2,715 buffers instead of 3,271, and the cell area in the four
 channels after legalisation was 56, 58, 64 and 54% of the channel against 58,
 63, 69 and 56%.
+
+The channels hold the only rows in the macro row, and their rows are only
+7.85 um wide between the macros' halos, so a channel's 659 um2 of rows
+already hold 55 to 59% in the slice's own cells after global placement. Run
+26 still had 57 to 66% of each channel's area in cells at the end of its
+global-route stage, 76 to 84% of the rows, and its router left 7,152
+violations after five passes. Two kinds of net put the resizer's buffers
+there:
+
+- Tag write data and enables. A net from the slice's own logic with many
+  loads in one of its tag arrays got its fanout tree at the driver, with
+  ``BUFx16f`` roots in the channel. Every such net with 8 or more loads in a
+  band now gets a ``BUFx4f`` (RVT) for those loads at their centre in the
+  band (368 nets in all).
+- Read data. Each bit of a slice's read data leaves the channel through the
+  inverter after its register's ``QN`` and crosses the macro row to the
+  return crossbar in the east column. Driven by an ``INVx1``, each bit got a
+  buffer half-way, in another slice's channel: 402 of the 528 repair buffers
+  in slice 2's channel in run 26. Every inverter of a slice that drives the
+  return crossbar is now an ``INVx6`` of its own Vt (1,072 inverters).
+
+On run 26's global placement the two took the place stage's repair from
+1,208 nets and 2,715 buffers to 664 nets and 1,477, the repair buffers in
+slice 2's channel from 122 to 25 um2, and the cells in the four channels
+after legalisation from 59, 59, 65 and 57% of the channel to 51, 55, 54 and
+52% (run 27).
 
 Scan and clock gates
 --------------------

@@ -40,7 +40,7 @@ $(FLOW_OUT)/pdn.stamp: $(FLOW_OUT)/floorplan.stamp $(FLOW_ROOT)/flow/pdn.tcl FOR
 	$(flow_hash)
 $(FLOW_OUT)/global.stamp: $(FLOW_OUT)/pdn.stamp $(addprefix $(FLOW_ROOT)/flow/,global_place.tcl fenced_place.tcl fences.tcl constraints.tcl) $(FLOW_SDC) FORCE
 	$(flow_hash)
-$(FLOW_OUT)/place.stamp: $(FLOW_OUT)/global.stamp $(addprefix $(FLOW_ROOT)/flow/,place.tcl fill_branches.tcl) FORCE
+$(FLOW_OUT)/place.stamp: $(FLOW_OUT)/global.stamp $(addprefix $(FLOW_ROOT)/flow/,place.tcl branches.tcl) FORCE
 	$(flow_hash)
 $(FLOW_OUT)/scan.stamp: $(FLOW_OUT)/place.stamp $(addprefix $(FLOW_ROOT)/flow/,scan.tcl scan_trace.tcl) FORCE
 	$(flow_hash)

@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] libs.tcl]
 read_db $::env(FLOW_BUILD)/global.odb
 source [file join [file dirname [info script]] constraints.tcl]
-source [file join [file dirname [info script]] fill_branches.tcl]
-fill_branches::insert [ord::get_db_block]
+source [file join [file dirname [info script]] branches.tcl]
+branches::fill [ord::get_db_block]
+branches::tags [ord::get_db_block]
+branches::crossbar_drivers [ord::get_db_block]
 estimate_parasitics -placement
 
 # repair
