@@ -507,10 +507,11 @@ the route runs again, up to eight times. Until run 22 the stage routed every
 signal net again instead (20 minutes for 45 hold buffers), which also moved
 every clock wire after the tree had been balanced.
 
-A round is kept when it leaves fewer failing endpoints and pins over a limit
-than the round before and no more negative slack in sum, and the stage ends
-after a clean round, a round that is not kept, or its third round. A round
-whose route leaves violations is not kept. The stage writes the kept
+A round is kept when its route leaves no more violations than it started
+from, it leaves no more failing endpoints and pins over a limit than the
+round before and fewer of either these or the violations, and no more
+negative slack in sum. The stage ends after a clean round, a round that is
+not kept, or its third round. The stage writes the kept
 round's database as ``eco.odb``, ``eco.def`` and ``eco.v``, which the GDS,
 the hand-off views, sign-off and the project's checks read, and traces the
 scan chains again.
@@ -519,7 +520,9 @@ In run 8 the router's first pass worked the whole die again, since the
 routed database still had violations, and ended with 8,181 against the
 5,195 it started from, after 36 minutes. The stage therefore repairs
 nothing when the route stage's violation report (``route_drc.rpt``) lists
-any violation, and ``eco.odb`` is then the routed database as measured.
+more than 200 violations, and ``eco.odb`` is then the routed database as
+measured. Fewer, such as the few dozen that run 27's route stage left after
+its passes stalled, are mended by the ECO's router along with its own.
 
 Run 22's hold misses at sign-off were all ``l2_fill_data`` into the fill
 unit's refill data register (``fill_data``), 54 endpoints at FF. On the worst

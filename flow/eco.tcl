@@ -53,33 +53,38 @@ source $::env(FLOW_BUILD)/eco_figures.tcl
 set best final.odb
 set best_round 0
 
-# On a database that the route stage left with violations, the router's
-# first pass works the whole die again: in run 8 it took 36 minutes and left
-# 8,181 violations against 5,195. Such a database is measured and left.
+# On a database that the route stage left with many violations, the
+# router's first pass works the whole die again: in run 8 it took 36 minutes
+# and left 8,181 violations against 5,195. Such a database is measured and
+# left. A few violations, such as the few dozen that run 27's route stage
+# stalled at in its last passes, are mended along with the ECO's own, and a
+# round is kept only if its route leaves no more than it started from.
 set violations [eco_violations $::env(REPORTS_DIR)/route_drc.rpt]
-set rounds [expr {$violations ? 0 : 3}]
-if {$violations} {
+set rounds [expr {$violations > 200 ? 0 : 3}]
+if {!$rounds} {
   puts "eco: no repair, since the routed database has $violations router violations"
 }
 
-for {set round 1} {$round <= $rounds && [eco_misses $figures]} {incr round} {
+for {set round 1} {$round <= $rounds && ([eco_misses $figures] || $violations)} {incr round} {
   eco_session repair $best $round ECO_SPEF eco_$best_round.spef ECO_OUTPUT eco_$round.odb
-  set violations [eco_violations $::env(REPORTS_DIR)/eco_${round}_drc.rpt]
-  if {$violations} {
-    puts "eco: round $round left $violations router violations, round $best_round is kept"
+  set round_violations [eco_violations $::env(REPORTS_DIR)/eco_${round}_drc.rpt]
+  if {$round_violations > $violations} {
+    puts "eco: round $round left $round_violations router violations against $violations, round $best_round is kept"
     break
   }
   set misses [eco_misses $figures]
   set total [eco_total $figures]
   eco_session measure eco_$round.odb $round
   source $::env(FLOW_BUILD)/eco_figures.tcl
-  if {[eco_misses $figures] >= $misses || [eco_total $figures] < $total} {
-    puts [format "eco: round %d leaves %d misses and %.1f ps against %d and %.1f ps, round %d is kept" \
-      $round [eco_misses $figures] [eco_total $figures] $misses $total $best_round]
+  if {[eco_misses $figures] > $misses || ([eco_misses $figures] == $misses && $round_violations == $violations) ||
+      [eco_total $figures] < $total} {
+    puts [format "eco: round %d leaves %d misses, %d router violations and %.1f ps against %d, %d and %.1f ps, round %d is kept" \
+      $round [eco_misses $figures] $round_violations [eco_total $figures] $misses $violations $total $best_round]
     break
   }
   set best eco_$round.odb
   set best_round $round
+  set violations $round_violations
 }
 puts "eco: round $best_round is the result"
 
