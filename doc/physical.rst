@@ -511,7 +511,9 @@ A round is kept when its route leaves no more violations than it started
 from, it leaves no more failing endpoints and pins over a limit than the
 round before and fewer of either these or the violations, and no more
 negative slack in sum. The stage ends after a clean round, a round that is
-not kept, or its third round. The stage writes the kept
+not kept, or its last round (``ECO_ROUNDS``, 3 by default). A round takes
+about 50 minutes on 12 threads, most of it in the router, whose first pass
+works the whole die again. The stage writes the kept
 round's database as ``eco.odb``, ``eco.def`` and ``eco.v``, which the GDS,
 the hand-off views, sign-off and the project's checks read, and traces the
 scan chains again.

@@ -60,7 +60,7 @@ set best_round 0
 # stalled at in its last passes, are mended along with the ECO's own, and a
 # round is kept only if its route leaves no more than it started from.
 set violations [eco_violations $::env(REPORTS_DIR)/route_drc.rpt]
-set rounds [expr {$violations > 200 ? 0 : 3}]
+set rounds [expr {$violations > 200 ? 0 : $::env(ECO_ROUNDS)}]
 if {!$rounds} {
   puts "eco: no repair, since the routed database has $violations router violations"
 }

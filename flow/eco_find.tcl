@@ -348,7 +348,8 @@ for {set attempt 1} {1} {incr attempt} {
   # The Tcl error names only the message's number: the
   # pin is read from the router's log.
   set route_log $::env(LOG_DIR)/eco_$::env(ECO_ROUND)_route_$attempt.log
-  if {![catch {tee -file $route_log {detailed_route -output_drc $drc_report -droute_end_iter 19 -verbose 1}} message]} {
+  # tee runs its command as a list, with no substitution of its own.
+  if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 19 -verbose 1]} message]} {
     break
   }
   set file [open $route_log]

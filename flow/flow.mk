@@ -4,6 +4,9 @@ FLOW_BUILD ?= build/flow
 FLOW_OUT = $(abspath $(FLOW_BUILD))
 FLOW_CORES ?= 4
 
+# A round of the ECO takes about 50 minutes, most of it in the router.
+ECO_ROUNDS ?= 3
+
 # DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN.
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -16,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(FLOW_OUT) RESULTS_DIR=$(FLOW_OUT)/results LOG_DIR=$(FLOW_OUT)/logs \
 	REPORTS_DIR=$(FLOW_OUT)/reports OBJECTS_DIR=$(FLOW_OUT)/objects \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	VERILOG_FILES='$(FLOW_RTL)' FLOW_BUILD=$(FLOW_OUT) FLOW_ROOT=$(FLOW_ROOT)
+	VERILOG_FILES='$(FLOW_RTL)' FLOW_BUILD=$(FLOW_OUT) FLOW_ROOT=$(FLOW_ROOT) ECO_ROUNDS=$(ECO_ROUNDS)
 
 # run one own stage in openroad with the flow's settings
 flow_stage = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
