@@ -28,12 +28,14 @@ arrival lies nearest that mean. Every ``set_input_delay`` and
 budgets in the tables below therefore count from the edge at the registers,
 which is later than the edge at ``clk`` by the block's insertion delay.
 
-The mean arrival at the registers, measured by ``make skew`` on run 26's
-routed A0 with its hand-off parasitics, is |insertion_a0_ss| at the slow
-corner and |insertion_a0_ff| at the fast corner. B0 keeps A0's clock tree and
-is routed again. In run |b0_run|, ``make skew`` on B0's routed database and
-parasitics (``SKEW_DB`` and ``SKEW_SPEF`` set to B0's files) gives
-|insertion_b0_ss| and |insertion_b0_ff|.
+At the end of run 27's global-route stage the mean arrival at the registers
+was 632.2 ps at the slow corner and 370.1 ps at the fast corner, on global
+route parasitics. Sign-off's port register check on run 27's routed
+database put the mean at 631.9 ps at SS, 465.3 ps at TT and 370.8 ps at FF.
+``make skew`` gives the figure on the hand-off parasitics; it has not been
+run on run 27. B0 keeps A0's clock tree and is routed again, and its
+figures will come from ``make skew`` with ``SKEW_DB`` and ``SKEW_SPEF`` set
+to B0's files. B0 has not been built from a final A0 database yet.
 
 The chip's clock tree must treat ``clk`` as a sink with this insertion delay,
 so that the block's registers and the chip's registers see the same edge.
@@ -148,8 +150,8 @@ the same points as A0's.
 
 The static drop of the block's own grid, from the feed points at the power of
 the TT workload with 4 mW for each data macro, is held to 3% of the supply
-on each rail. In run 26 it was |ir_a0_vdd| on VDD and |ir_a0_vss| on VSS for
-A0, and in run |b0_run| |ir_b0_vdd| and |ir_b0_vss| for B0. The feed points
+on each rail. In run 27 it was 1.77% on VDD and 1.85% on VSS for A0. B0's
+drop has not been computed yet. The feed points
 are ideal sources in this figure. The drop of the chip's grid from its supply
 to the feed points comes on top of it and is the chip's to budget.
 
@@ -196,15 +198,15 @@ Die                             208.386 x 140.400 um      208.386 x 133.110 um
 Die area                        29,257.4 um2              27,738.3 um2
 Free area (core less macros)    16,533.5 um2              15,045.8 um2
 North pins, y of centre         at the top of the die     7.29 um lower
-Utilisation after routing       |a0_utilisation|          |b0_utilisation|
+Utilisation after routing       56.8% (run 27)            not built yet
 ==============================  ========================  ========================
 
 Utilisation is the standard-cell area over the free area (Physical design,
 Outline). With the same cells it rises in B0 by the ratio of the free areas,
 16,533.5 / 15,045.8 = 1.099, so A0's target of 50% becomes about 55% in B0.
-The A0 figure comes from run 26 and the B0 figure from run |b0_run|, each as
-sign-off's cell area (``cell_area_um2``, which leaves out taps and fillers)
-over the free area.
+The A0 figure is sign-off's cell area of run 27 (``cell_area_um2``, 9,398.2
+um2, which leaves out taps and fillers) over the free area. It lies above
+the plan's 50%, so B0 would start near 62% with the same cells.
 
 Hand-off views
 --------------
@@ -263,15 +265,3 @@ Open items
 - The memory's layout is missing from every GDS (Layout, above).
 - The scan chain file is not among the committed views.
 - The SDCs need sign-off's ``sdc.tcl`` to be read.
-
-.. |insertion_a0_ss| replace:: (from run 26)
-.. |insertion_a0_ff| replace:: (from run 26)
-.. |ir_a0_vdd| replace:: (from run 26)
-.. |ir_a0_vss| replace:: (from run 26)
-.. |a0_utilisation| replace:: (from run 26)
-.. |b0_run| replace:: (number of the B0 run)
-.. |insertion_b0_ss| replace:: (from the B0 run)
-.. |insertion_b0_ff| replace:: (from the B0 run)
-.. |ir_b0_vdd| replace:: (from the B0 run)
-.. |ir_b0_vss| replace:: (from the B0 run)
-.. |b0_utilisation| replace:: (from the B0 run)

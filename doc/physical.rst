@@ -215,9 +215,12 @@ there:
 - Read data. Each bit of a slice's read data leaves the channel through the
   inverter after its register's ``QN`` and crosses the macro row to the
   return crossbar in the east column. Driven by an ``INVx1``, each bit got a
-  buffer half-way, in another slice's channel: 402 of the 528 repair buffers
-  in slice 2's channel in run 26. Every inverter of a slice that drives the
-  return crossbar is now an ``INVx6`` of its own Vt (1,072 inverters).
+  buffer half-way, in another slice's channel. At the end of run 26's
+  global-route stage, 501 of the 555 repair buffers in slice 2's channel
+  led back to registers of slices 0, 1 and 2 (206, 200 and 95), and in a
+  trial of the place stage with the tag buffers alone, 402 of the 518 in
+  that channel were on the read data. Every inverter of a slice that drives
+  the return crossbar is now an ``INVx6`` of its own Vt (1,072 inverters).
 
 On run 26's global placement the two took the place stage's repair from
 1,208 nets and 2,715 buffers to 664 nets and 1,477, the repair buffers in

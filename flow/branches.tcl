@@ -1,7 +1,7 @@
 # Branch buffers at the slices' channels. The channels hold the only rows in
 # the macro row, between a slice's two macros, so every buffer that the
 # resizer adds on a net through the row lands there (run 24: 774 buffers on
-# the fill unit's write data; run 26: 528 in slice 2's channel, BUFx16f among
+# the fill unit's write data; run 26: 555 in slice 2's channel, BUFx16f among
 # them on the tag write data). Such nets get their buffers here, outside the
 # channels, and the resizer buffers the branches further in the bands.
 namespace eval branches {}
@@ -142,8 +142,8 @@ proc branches::tags {block} {
 # Read data. Each bit of a slice's read data leaves its channel through the
 # inverter after its register's QN and runs across the macro row to the
 # return crossbar in the east column. Driven by an INVx1, the resizer gave
-# each such net a buffer at mid-way, in another slice's channel (run 26: 402
-# in slice 2's). The inverter is made an INVx6 of its own Vt.
+# each such net a buffer at mid-way, in another slice's channel (run 26: 501
+# of the 555 in slice 2's). The inverter is made an INVx6 of its own Vt.
 proc branches::crossbar_drivers {block} {
   set count 0
   foreach net [$block getNets] {

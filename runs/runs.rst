@@ -5,7 +5,7 @@ Each row is a run that decided something. Slack is in picoseconds, for the
 flow's SDC at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of
 setup uncertainty, clocks ideal until the clock tree exists, and hold at the
 fast corner. Area is the standard-cell area, macros excluded, from synthesis
-for runs 1 and 2, after the tree for runs 3 and 6, after global routing for runs 7, 11, 13, 20, 23 and 24, at the end of the tree stage for run 17, and after routing for runs 8, 12, 18, 21 and 22. A dash means that the
+for runs 1 and 2, after the tree for runs 3 and 6, after global routing for runs 7, 11, 13, 20, 23, 24 and 26, at the end of the tree stage for run 17, and after routing for runs 8, 12, 18, 21, 22 and 27. A dash means that the
 stage was not reached or the figure was not taken. Runs 5 and 6 are trials on
 run 4's databases: run 5 is run 4's tree routed globally with the new layer
 capacities (slack on the global routes before repair), and run 6 is the
@@ -47,7 +47,13 @@ folder, with the figures of the end of its global-route stage (margins of
 clone, stopped after its router's tenth pass, with the
 figures of the end of its global-route stage and the router's count after
 its last pass. Run 25 is the B0 stages through the tree on run 22's final
-database, with the figures of the end of B0's tree stage.
+database, with the figures of the end of B0's tree stage. Run 26 is ``make signoff`` with the
+fill data branches from a clean clone, stopped after its router's ninth
+pass, with the figures of the end of its global-route stage. Run 27 adds
+the tag branches and the read data inverters; its row gives the sign-off
+figures of its routed database before the ECO (worst setup at SS and hold
+at FF over both modes, sign-off's router checker, and sign-off's cell
+area).
 
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC     Area um2  Record
@@ -77,6 +83,8 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 23     c97ea3d        global route         -54.0   -1256    +3.2    0         --      9,808     r23_slice_fences.rst
 24     c97ea3d        route (stopped)      -32.8   -180.1   +7.2    0         2,225    9,867     r24_signoff_fences.rst
 25     c97ea3d        B0 clock tree        +0.1    --       -1.7    --        --      --        r25_b0_trial.rst
+26     c97ea3d        route (stopped)      -9.1    -13.6    +7.0    0         5,633   9,687     r26_signoff_branches.rst
+27     c97ea3d        sign-off (routed)    -8.4    -67.0    -5.9    0         20      9,398     r27_signoff_channels.rst
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 
 Runs of the function checks:

@@ -9,73 +9,74 @@ the L2 channel sit around the slices. The block is one flat ASAP7 level with
 one clock at 943 ps (1.06 GHz), built with OpenROAD-flow-scripts synthesis and
 the project's own Tcl stages.
 
-![cluster_icache, run 24 after global routing, cells by unit](runs/placement_units.png)
+![cluster_icache, run 27 routed, cells by unit](runs/placement_units.png)
 
-The picture is run 24's database at the end of its global-route stage,
-with every standard cell coloured by its unit (`make pictures`,
-scripts/picture.sh). The eight macros stand in their row across the middle.
-Each slice's own logic fills the channel between its two macros, and its
-north and south tag arrays the bands above and below its column; the fetch
-queues and the request crossbar fill the west column, the return crossbar
-the east column, and the fill unit a strip along the north edge. Grey cells
-are buffers that the flow added (clock tree, repair, hold and port
-buffers) and the block's 14 top-level cells. runs/clock_tree.png shows run 22's routed clock wires by layer,
-and runs/layout.png run 22's routed layout.
+The picture is run 27's routed database, with every standard cell coloured
+by its unit (`make pictures`, scripts/picture.sh). The eight macros stand
+in their row across the middle. Each slice's own logic fills the channel
+between its two macros, and its north and south tag arrays the bands above
+and below its column; the fetch queues and the request crossbar fill the
+west column, the return crossbar the east column, and the fill unit a strip
+along the north edge. Grey cells are buffers that the flow added (clock
+tree, repair, hold, port and branch buffers) and the block's 14 top-level
+cells. runs/clock_tree.png shows run 27's routed clock wires by layer, and
+runs/layout.png run 27's routed layout.
 
 ## Targets and results
 
 Figures name their run; the runs are described in runs/ (runs/runs.rst).
-The last complete sign-off report is run 22's: `make signoff` on a clean
-clone of commit `3a74bbf` (RTL `c97ea3d`), run once from the start to its
-end, with its sign-off run again at commit `522f4e9` on the same build
-(runs/r22_signoff_uninterrupted.rst). Since then the flow holds every unit
-to its place with placement fences (run 23, runs/r23_slice_fences.rst), and
-run 24 is `make signoff` of that flow on a clean clone of commit `5e0be8e`
-(runs/r24_signoff_fences.rst). Run 24 was stopped in detailed routing: its figures are given where it got to, and the
-sign-off rows are still run 22's. The function figures come from run F4,
-the CI dry runs and runs 21 and 22. This is a flat block, so flat timing is
-its sign-off timing. Flow figures are the flow's own, with the flow SDC
-(`scan_enable` free and without an input budget since run 24) and
-estimated or extracted parasitics.
+The figures below come from commit `9f994ee` (RTL `c97ea3d`), run 27:
+`make signoff FLOW_CORES=12` in a clone whose checkout equalled that commit,
+resumed at the route stage from a trial of the same content
+(runs/r27_signoff_channels.rst). Its sign-off figures are those of its
+routed database before the ECO, judged by `signoff run` with `-D flow=` on a
+folder that holds that database as `eco.odb` and its GDS, since the ECO
+stage stopped on a script fault (fixed in `18cad3f`); the project's own
+checks (`make checks`) were not run on it. Runs 21 and 22 are the last
+complete `make signoff` runs, of the flow before the placement fences. The
+function figures come from run 27's sign-off and the CI dry run of
+`9f994ee`. This is a flat block, so flat timing is its sign-off timing.
+Flow figures are the flow's own, with the flow SDC and estimated or
+extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | >= 4,000 fetches per 1,000 cycles | 4,000 | F4, CI, 21, 22 |
-| Latency, uncontended, request pin to response pin | <= 7 cycles | 6 | F4, CI, 21, 22 |
-| Line and branch coverage | 90% | 100% (292 lines), 100% (72 branches) | 21, 22 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 with one more proved equivalent, 20 of 20 (22, CI of `522f4e9` and `95249b6`); 29 of 30, 20 of 20 (21, CI of `c08d08f`: the same mutant not proved equivalent, below) | 21, 22, CI |
+| Throughput, workload run | >= 4,000 fetches per 1,000 cycles | 4,000 | 22, 27 |
+| Latency, uncontended, request pin to response pin | <= 7 cycles | 6 | 22, 27 |
+| Line and branch coverage | 90% | 100% (292 lines), 100% (72 branches) | 22, 27 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 with one more proved equivalent, 20 of 20 | 22, 27 |
 | Control outputs known after reset (four-state) | 0 unknown | 0 | 21, 22 |
 | `scan_out` tied low in the RTL (four-state check) | 0 bit samples not 0 | 0 | 21, 22 |
-| Cells after synthesis | about 50,000 planned, at most 74,000 | 45,918 with every unit's hierarchy kept through mapping (36,845 flat in run 22) | 23, 24 |
+| Cells after synthesis | about 50,000 planned, at most 74,000 | 45,910 with every unit's hierarchy kept through mapping (36,845 flat in run 22) | 27 |
 | `LINES_PER_SLICE` | 32 or 64, nearest 50,000 cells | 64 | r00 |
-| Setup, `func`, SS, placed, ideal clock | WNS >= -47 ps at placement | 0.0 ps, TNS 0 | 12, 24 |
-| Slice cells in their own column after global placement | the plan's columns and bands | 100% for every slice (21% for slice 3's registers in run 22) | 22, 23, 24 |
-| Utilisation of the macro-free core | 50% | 47.4% placed, 52.1% after routing (22, sign-off cell area 8,620.7 um2); 59.7% at the end of the global-route stage (24, 9,867 um2) | 22, 24 |
+| Setup, `func`, SS, placed, ideal clock | WNS >= -47 ps at placement | 0.0 ps, TNS 0 | 24, 27 |
+| Slice cells in their own column after global placement | the plan's columns and bands | 100% for every slice (21% for slice 3's registers in run 22) | 23, 27 |
+| Utilisation of the macro-free core | 50% | 56.8% after routing (27, sign-off cell area 9,398.2 um2); 52.1% in run 22 (8,620.7 um2) | 22, 27 |
 | Aspect ratio, west to east | about 1.5:1 | 1.500 (204.066 x 136.080 um core) | 22 |
-| A0 die area | fixed at RTL freeze | 29,257.4 um2 (208.386 x 140.400 um) | 7, 22 |
-| SLVT share | <= 32% of cells | 17.3% synthesis, 11.0% placed | 22 |
+| A0 die area | fixed at RTL freeze | 29,257.4 um2 (208.386 x 140.400 um), sign-off goal passed | 27 |
+| SLVT share | <= 32% of cells | 20.1% of 58,320 routed cells (27, the ECO's count); 11.0% placed in run 22 | 22, 27 |
 | Scan chains, balanced, shift simulation | 8 chains within one flop | 8 chains of 1,677 flops; 8 of 8 return their pattern, 13,416 of 13,416 flops in order | 21, 22 |
-| Clock skew over registers, SS and FF (flow estimate after the tree) | 40 ps | 43.7 ps, 37.3 ps (24); 46.1, 41.2 ps (22) (missed at SS) | 22, 24 |
-| Clock skew over registers at the end of the global-route stage, SS and FF | 40 ps | 55.0 ps, 43.2 ps (24); 95.3, 54.3 ps (22) (missed) | 22, 24 |
-| Macro clock pins from the registers' mean, end of the global-route stage, SS | within the skew | -1.7 to +75.5 ps (24); -42.1 to +24.2 ps (22) (missed) | 22, 24 |
-| Clock skew over registers and macro clock pins, routed, SS and FF (project check) | 40 ps | 123.6 ps, 62.7 ps (22); 103.8, 63.8 ps (21) (missed) | 21, 22 |
-| Port registers about the mean arrival, routed, SS and FF (project check) | within 30 ps | 35.1 ps (missed), 26.3 ps (22); 40.0 ps (missed), 29.8 ps (21) | 21, 22 |
-| Global route overflow | 0 | 0 | 21, 22, 24 |
-| Setup and hold at the end of the global-route stage, flow SDC | >= 0 | -32.8 ps, +7.2 ps (24, repaired with 40 ps and 11 ps of margin); -14.3 ps, -3.2 ps (22) | 22, 24 |
-| Detailed routing violations | 0 | 0 after the router's seventh pass (22, sixth in 21) and after the ECO's; 0 by sign-off's own checker; 33,090, 10,999 and 10,088 after run 24's first three passes | 21, 22, 24 |
-| Setup, `func`, sign-off, routed, SS | >= 0 | -55.0 ps, 120 endpoints, TNS -1,942 ps (22); -52.7 ps, 48 endpoints (21) (missed) | 21, 22 |
-| Hold, `func` and `shift`, sign-off, routed, SS / TT / FF | >= 0 | -8.7 / -11.5 / -14.3 ps, 8 / 15 / 54 endpoints (22); -1.7 / -0.9 / -3.0 ps (21) (missed) | 21, 22 |
-| Setup, `shift` (scan_clk, 10 ns), SS | >= 0 | +6.456 ns | 22 |
-| Clock pin slew at TT (sign-off) | <= 60 ps | 125.6 ps, 20 of 13,416 pins over (22); 113.2 ps, 11 pins (21) (missed) | 21, 22 |
-| Port registers about the mean arrival (sign-off), every corner | within 47.2 ps | 35.1 ps at SS (22), 40.0 ps (21) | 21, 22 |
-| Liberty slew limit (sign-off), SS / TT / FF | <= 320 ps | 112 / 22 / 38 pins over (22); 75 / 24 / 28 (21) (missed) | 21, 22 |
-| LVS (traced metal to cell pins) | clean | clean: 0 shorts, no net open | 21, 22 |
-| DRC (the flow's KLayout deck) | clean | 0 markers in rules that stock blocks don't break, on the 63 of 315 windows that the deck ran on; 31,325 markers in 14 rules that stock blocks break too are not judged | 21, 22 |
-| Logic equivalence, synthesised to routed netlist | proved | proved (1,102 outputs, 13,416 registers, 1,112 macro inputs; `scan_enable` = 0) | 21, 22 |
-| Gate-level simulation, synthesised and routed netlists | all runs pass | 12 of 12 each, from three random starts and all ones | 21, 22 |
-| Power, workload at TT | -- | 82.7 mW (macros by their Liberty view: an estimate) | 22 |
-| Static IR drop, VDD and VSS | <= 3% per rail | 2.25%, 2.23% | 22 |
-| Structure, crossings, placement, macros, grid, SDC, exceptions, parasitics | clean | pass | 21, 22 |
+| Clock skew over registers, SS and FF (flow estimate after the tree) | 40 ps | 34.5 ps, 40.0 ps | 27 |
+| Clock skew over registers at the end of the global-route stage, SS and FF | 40 ps | 67.1 ps, 47.8 ps (27); 56.9, 44.3 ps (26) (missed) | 26, 27 |
+| Macro clock pins from the registers' mean, end of the global-route stage, SS | within the skew | -6.7 to +27.7 ps (27); -1.7 to +75.5 ps (24) | 24, 27 |
+| Clock skew over registers and macro clock pins, routed, SS and FF (project check) | 40 ps | 123.6 ps, 62.7 ps (22) (missed); not run on run 27 | 22 |
+| Port registers about the mean arrival, routed, SS and FF (project check) | within 30 ps | 35.1 ps (missed), 26.3 ps (22); not run on run 27 | 22 |
+| Global route overflow | 0 | 0 | 26, 27 |
+| Setup and hold at the end of the global-route stage, flow SDC | >= 0 | -1.8 ps, +8.1 ps (27); -9.1 ps, +7.0 ps (26) | 26, 27 |
+| Detailed routing violations | 0 | 20 after the router's twentieth pass (27, missed); 5,633 after run 26's ninth pass, when it was stopped | 26, 27 |
+| Setup, `func`, sign-off, routed, SS | >= 0 | -8.4 ps, 17 of 28,318 endpoints, -67.0 ps in all (27); -55.0 ps, 120 endpoints (22) (missed) | 22, 27 |
+| Hold, `func` and `shift`, sign-off, routed, SS / TT / FF | >= 0 | -4.8 / -3.7 / -5.9 ps, 2 / 2 / 19 endpoints, all on scan inputs of tag registers (27); -8.7 / -11.5 / -14.3 ps (22) (missed) | 22, 27 |
+| Setup, `shift` (scan_clk, 10 ns), SS | >= 0 | +6.550 ns | 27 |
+| Clock pin slew at TT (sign-off) | <= 60 ps | 41.2 ps, 0 of 13,416 pins over (27); 125.6 ps in run 22 | 22, 27 |
+| Port registers about the mean arrival (sign-off), every corner | within 47.2 ps | 49.4 ps at SS, 74 of 2,211 over (27, missed); 44.9 ps at TT and 41.1 ps at FF | 27 |
+| Liberty slew limit (sign-off), SS / TT / FF | <= 320 ps | 314 / 12 / 12 pins over (27); 112 / 22 / 38 (22) (missed) | 22, 27 |
+| LVS (traced metal to cell pins) | clean | clean | 22, 27 |
+| DRC (the flow's KLayout deck) | clean | 0 markers in rules that stock blocks don't break, on the 63 of 315 windows that the deck ran on; 36,041 markers in 14 rules that stock blocks break too are not judged | 27 |
+| Logic equivalence, synthesised to routed netlist | proved | proved (1,102 outputs, 13,416 registers, 1,112 macro inputs; `scan_enable` = 0) | 22, 27 |
+| Gate-level simulation, synthesised and routed netlists | all runs pass | 24 of 24 | 27 |
+| Power, workload at TT | -- | 82.2 mW (macros by their Liberty view: an estimate) | 27 |
+| Static IR drop, VDD and VSS | <= 3% per rail | 1.77%, 1.85% | 27 |
+| Structure, crossings, placement, macros, grid, SDC, exceptions, parasitics | clean | pass | 22, 27 |
 
 ## Status
 
@@ -91,20 +92,24 @@ the full RTL at `LINES_PER_SLICE` = 64, the constraints of both modes, scan
 stitching with the chains stitched again by clock leaf after the tree, the
 clock trunk along the south band with a branch up each column and the tree
 builder's trees below it, the branch balance, global routing without
-overflow, detailed routing without violation, the hold ECO on the routed
-database, LVS and DRC clean on the judged rules, the project's four-state,
+overflow, LVS and DRC clean on the judged rules, the project's four-state,
 SLVT, scan-shift (pattern and flop order), skew and floorplan checks, the
 `make signoff` target, run once uninterrupted from a clean checkout (run
-22), a complete sign-off report of the routed A0 with every miss listed
-(runs 21 and 22), every cell named by its unit and every unit held to its
-place by a placement fence (run 23), a flow that repeats to the bit through
-the tree stage at 8 and 12 threads (run 24), the reason for the fill-unit
-mutant's changing verdict (doc/verification.rst), the unit and clock tree
-pictures (`make pictures`), and the B0 scripts with the pin comparison.
+22), every cell named by its unit and every unit held to its place by a
+placement fence (run 23), a flow that repeats to the bit through the tree
+stage at 8 and 12 threads (run 24), the reason for the fill-unit mutant's
+changing verdict (doc/verification.rst), the unit and clock tree pictures
+(`make pictures`), the B0 scripts with the pin comparison, the fill data,
+tag and read data changes that keep the repair buffers out of the slice
+channels (runs 26 and 27), the clock pin slew at TT (41.2 ps in run 27),
+the ECO in rounds on extracted parasitics (setup, slew, capacitance and
+hold, routing only the changed nets), the hand-off targets of both
+revisions (`make handoff`, `make handoff-b0`, `make views-a0`,
+`make views-b0`) and the integration notes (doc/integration.rst).
 
-Open: closure of A0 to SIGNOFF PASS, with run 24 to be signed off and the
-items of the sign-off section below, and the B0 stepping, its hand-off views
-and the release. The design is not signed off.
+Open: closure of A0 to SIGNOFF PASS (the items below), the B0 database and
+its sign-off, the committed hand-off views, and the release. The design is
+not signed off.
 
 ## Sign-off
 
@@ -112,125 +117,107 @@ The sign-off is the machine's `signoff` command, configured in
 signoff/cluster_icache.toml with the specification's limits in
 signoff/cluster_icache.limits.toml. Only SIGNOFF PASS is signed off.
 
-Run 22's `make signoff FLOW_CORES=12 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`
-ran from a clean clone of `3a74bbf` to its end in 2 h 3 min, with no stop:
-synthesis to the end of the tree 27 minutes, global routing 15.5, detailed
-routing 26.5 (the router 23, seven passes to no violation, 11.9 GB at the
-peak), the hold ECO 27 (45 buffers on 37 pins, the whole design routed
-again in 20 minutes to no violation), GDS and hand-off views 4.5, `signoff
-run` 20 minutes on 8 threads and the project's checks 3. Its sign-off
-failed only on three rows of signoff/pending that no longer matched a
-failing item (routing, LVS shorts and DRC rules, which now pass), as run
-21's had. With those rows removed, `signoff run` of commit `522f4e9` on run
-22's build gave **SIGNOFF OPEN**: 25 checks passed, and slack, clocks and
-electrical are open, each failing item on signoff/pending; frozen, antenna,
-rebuilt, levels, faults and record were not applicable (the run wrote
-runs/signoff.csv). The project's skew check missed at both
-corners and its port register spread at SS; its scan shift, four-state,
-SLVT and floorplan checks passed.
+Run 26 (`make signoff FLOW_CORES=12` of `c1fb15e` on a clean clone, with
+the fill data branches and the new macro clock pin choice) reached the
+router, whose passes left 35,972 to 5,633 violations in nine passes, and
+was stopped (runs/r26_signoff_branches.rst). Its channels held 57 to 66%
+of their area in cells, 76 to 84% of their rows, at the end of the
+global-route stage. Run 27 adds the tag branch buffers and the read data
+inverters and took the router from 29,897 violations after its first pass
+to 20 after its twentieth, in 58 minutes on 12 threads. Synthesis to global
+placement took 11 minutes (run 26's stages, which run 27 kept), and run
+27's placement, scan and tree stages about 15 and its global-route stage
+about 30, at 4 threads. The ECO's round 1 resized
+9 cells, added 250 slew buffers on 117 nets and hold buffers, and routed
+467 changed and 1,954 further nets to 10 violations in 41 minutes, and
+then the stage stopped: its route had written the violation report under
+the name `$drc_report`, since OpenROAD's `tee` runs its command with no
+substitution. Commit `18cad3f` fixes that and makes the number of rounds a
+make variable. `make signoff ECO_ROUNDS=1` of `18cad3f` on run 27's build
+was running when this commit landed and has no figures here.
 
-Run 24's `make signoff FLOW_CORES=12 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`
-of commit `5e0be8e` started from a clean clone beside other work
-on the machine. Synthesis to the end of the tree took 51 minutes (global
-placement 36 of them) and the global-route stage 43. Its router's first
-three passes left 33,090, 10,999 and 10,088 violations (run 20's: 20,559,
-2,887 and 2,287), and the run was stopped after the router's pass 10 with
-2,225 left (runs/r24_signoff_fences.rst).
+Sign-off of run 27's routed database (before the ECO) gave **SIGNOFF FAIL**:
+24 checks passed; routing (20 router violations in the north band over
+slices 1 and 2, and in slice 3's channel), clocks (port registers at SS,
+and the clock slew row of signoff/pending, which no longer matches a
+failing item), rebuilt (no committed views yet) and record
+(runs/signoff.csv holds run 22's figures) failed; slack and electrical are
+open, with every failing item on signoff/pending.
 
-Worst slack of run 22's sign-off, by mode and corner (ns; setup, hold):
+Worst slack of run 27's sign-off, by mode and corner (ns; setup, hold):
 
 | Mode | SS | TT | FF |
 |---|---|---|---|
-| `func` (core_clk, 0.943 ns) | -0.0550, -0.0087 | +0.1010, -0.0115 | +0.1382, -0.0143 |
-| `shift` (scan_clk, 10 ns) | +6.4558, -0.0087 | +6.5863, -0.0115 | +6.6611, -0.0143 |
+| `func` (core_clk, 0.943 ns) | -0.0084, -0.0048 | +0.0653, -0.0037 | +0.1053, -0.0059 |
+| `shift` (scan_clk, 10 ns) | +6.5497, -0.0048 | +6.6373, -0.0037 | +6.6773, -0.0059 |
 
-Run 21's (ns): `func` SS -0.0527 / -0.0017, TT +0.0884 / -0.0009, FF
-+0.1248 / -0.0030; `shift` SS +6.4529 / -0.0017, TT +6.5854 / -0.0009, FF
-+6.6602 / -0.0030.
+Run 22's (ns): `func` SS -0.0550 / -0.0087, TT +0.1010 / -0.0115, FF
++0.1382 / -0.0143; `shift` SS +6.4558 / -0.0087, TT +6.5863 / -0.0115, FF
++6.6611 / -0.0143.
 
 Open items, by class:
 
-- Timing (sign-off, routed, run 22): setup -55.0 ps at SS on 120
-  endpoints, all at slice 3's tag entry clock gates and data macros, whose
-  registers and gates stood in other slices' columns and hung on their
-  branches (run 22's worst path was launched at 632 ps through
-  `clock_branch_3` and captured at 432 ps at a gate on `clock_branch_1`).
-  The fences of run 23 put every slice in its own column; run 24's routed
-  timing is not yet signed. At the end of run 24's global-route stage the
-  worst setup path (-32.8 ps) runs from `l2_req_ready`, whose budget leaves
-  428 ps, through the request queue's pop in the fill unit (180 ps) into
-  slice 3's `waiting` registers, whose clock arrives 46 ps ahead of the
-  mean; the repair at 40 ps of margin could not mend it. Hold -14.3 ps at
-  FF on 54 endpoints in run 22, all `l2_fill_data` into the fill unit's
-  refill data register, which its gate's three buffer levels clock 62 ps
-  after the input's reference (doc/physical.rst, Hold ECO); run 24's
-  global-route stage repairs hold with 11 ps of margin (+7.2 ps at its
-  end). Liberty slew over 320 ps on 112 pins at SS (run 22).
-- Clock tree: clock pin slew up to 125.6 ps at TT against 60 ps (20 pins,
-  run 22), where balance chains ended in a `BUFx2`, which is now a `BUFx4`;
-  skew over registers 55.0 / 43.2 ps at the end of run 24's global-route
-  stage (95.3 / 54.3 ps in run 22), and 123.6 / 62.7 ps routed over
-  registers and macro clock pins in run 22 (SS / FF), against 40 ps. Run
-  24's macros came up to 75.5 ps after the registers' mean at the end of
-  its global-route stage: each macro's clock pin hangs on the nearest tree
-  net and is delayed by a chain of 6 to 13 buffers, whose delay the balance
-  misjudges. Port registers 35.1 ps from the mean at SS in run 22 against
-  the project's 30 ps (sign-off's own port budget of 47.2 ps passes).
-  Clock nets are given M4 to M7 in global routing and the tree is estimated
-  on M5, yet 29.0 of run 22's 65.5 mm of routed clock wire lie on M2 and M3
-  (runs/clock_tree.png); where the router takes them there was not traced.
-- Repeatability: runs 21 and 22 parted in the tree stage, where the
-  placer's mirroring takes nets of equal wire length in the order of their
-  addresses in memory. The flow no longer mirrors, and a trial at 8 threads
-  and run 24 at 12 threads, from the same commit's content, gave
-  byte-identical databases from global placement through the end of the
-  tree stage (`cts.odb`). The later stages were not compared.
-- Placement: since run 23 every cell carries its unit's name and global
-  placement holds each unit in its fence (doc/physical.rst, Placement), so
-  every slice's cells stand in its own column. The wire length rose by 9%
-  and the cell area at the end of the global-route stage by 11% to 12%
-  (run 23). The slice fence is the channel alone, whose rows came out up to
-  98% full at the end of run 24's global-route stage (run 22's channels
-  held 22% to 70% over their full width against run 24's 45% to 77%), and
-  run 24's router converged far more slowly than run 22's (2,225 violations
-  after 10 passes against 0 after seven); a slice fence that also takes
-  the band area beside its channel is the next change to try.
+- Timing (sign-off, run 27 before the ECO): setup -8.4 ps at SS on 17
+  endpoints, the worst from `u_slice1.lookup_select[7]` to the east macro's
+  `ce_in`; the ECO's measure of the same database found 23 ends at -10.3 ps
+  with its own extraction, worst at slice 3's `waiting` registers behind
+  `l2_req_ready`, which its Vt swaps and sizing left at -9.0 ps. Hold -4.8,
+  -3.7 and -5.9 ps at SS, TT and FF, all on `scan_in` to the `SI` pins of
+  tag registers (2, 2 and 19 endpoints), which run 22's `l2_fill_data`
+  misses no longer show. Liberty slew over 320 ps on 314 pins at SS and 12
+  at TT and FF, the worst (411 ps) at the return crossbar's inputs on read
+  data, which an `INVx6` now drives across the macro row with no buffer:
+  the global-route stage's estimate held them under the limit. The ECO's
+  round 1 is meant to mend these; its figures are not in yet.
+- Routing: 20 violations left by the route stage (15 metal spacing on M3 to
+  the supply, the rest end-of-line rules), 18 of them at the north mouths
+  of slices 1 and 2's channels, where each slice's 256 fill data branch
+  buffers are placed at one point before legalisation; that they are the
+  cause was not checked. The ECO's router left 10.
+- Clock tree: skew over registers 34.5 / 40.0 ps after the tree, but 67.1 /
+  47.8 ps at the end of run 27's global-route stage (56.9 / 44.3 ps in run
+  26); the late registers were not traced. 28.5 of run 27's 58.6 mm of
+  routed clock wire lie on M2 and M3 (runs/clock_tree.png), although clock
+  nets are given M4 to M7 in global routing. Sign-off's port register
+  spread missed at SS (49.4 ps against 47.2 ps, 74 of 2,211 port
+  registers, the worst a return crossbar register at 582.5 ps against the
+  mean of 631.9 ps). The project's skew and port register checks
+  were not run on run 27.
+- Utilisation: 56.8% of the macro-free core after routing against the
+  plan's 50% (run 27; 52.1% in run 22), from the fences' and the repair's
+  buffers; no unit or macro is reduced to meet it.
+- Repeatability: run 24 and a trial at 8 threads gave byte-identical
+  databases through the tree stage. Run 27's stages from placement to
+  global routing ran at 4 threads and its route at 12, so a `make` of its
+  commit at one thread count was not compared with it.
 - Function: a mutant of the fill unit's reset term (`fill_valid` loaded
-  during reset) survived the bench in run 21 and in the CI dry run of
-  `c08d08f`, and was proved equivalent in runs 12, 18 and 22 and the CI dry
-  run of `522f4e9`. Sign-off's first proof of it runs under a processor-time
-  limit of 19 s and took 18.8 to 20.9 s on a loaded machine, so the verdict
-  depends on the load; when it stops, a second proof with the clock gates
-  cut out finds a difference in frame 7. That trace needs gated clocks to
-  rise without `clk` and starts from a state that no reset reaches, so the
-  mutant changes no output of the block (doc/verification.rst, Fill-unit
-  reset mutant). The mutant count passes either way (29 of 30 against 26).
-- B0: the scripts are written (flow/b0.mk, signoff/cluster_icache_b0.toml,
-  doc/physical.rst, B0 revision) and were tried through the tree stage on
-  run 22's database (run 25, runs/r25_b0_trial.rst: pins compared with
-  `FIGURE pins_moved 0`, north band 65.6% used on the global routes against
-  59.6%, no overflow). B0 has not been routed or signed off, and the hand-off
-  views of both revisions, the integration notes and the release are not
-  done.
-- Weaknesses: the power feed points in signoff/cluster_icache.toml are typed;
-  scripts/power_sources.tcl prints them from a database and
-  `make check-power-sources` compares (it reproduced all 140 of run 22), but
-  `make signoff` does not yet run that check; the sign-off configuration names the synthesised
-  netlist by its path in build/, not through `flow`; the fakeram has no
-  layout on this machine, so the macros are empty cells in any GDS;
-  the DRC deck runs on 63 of the die's 315 windows, drawn by sign-off, so
-  252 windows were not checked;
-  flow/clock_balance.tcl walks the tree in two procedures of the same shape;
-  the route stage stops after twenty passes and leaves what remains as
-  misses; the ECO routes the whole design again (21 minutes) since a router
-  pass on the changed nets alone stopped with DRT-1231; the scan check
-  compares the inversion parity of each flop, not its inversion count; no
-  flow stage reads the netlist it writes back in, so a netlist that no
-  Verilog reader takes is first found in sign-off; synthesis with the
-  hierarchy kept maps 12,279 `INVx1` against 2,998 flat, which was not
-  looked into; the placer's fences can't be removed from a database, so
-  global placement runs on a copy in a session of its own; the router's
-  first pass left 33,090 violations in run 24 against 20,559 in run 20.
+  during reset) is proved equivalent in most runs and survives when
+  sign-off's first proof overruns its processor-time limit on a loaded
+  machine (doc/verification.rst, Fill-unit reset mutant); it was proved
+  equivalent in run 27. The mutant count passes either way.
+- B0: the scripts, the pin comparison and `make handoff-b0` are written;
+  B0 was tried through the tree stage on run 22's database (run 25,
+  runs/r25_b0_trial.rst) and has not been built from a final A0 database,
+  routed or signed off. The hand-off views are not yet committed (sign-off's
+  `rebuilt` check fails until they are), and the release is not done.
+- Weaknesses: the power feed points in signoff/cluster_icache.toml are
+  typed; scripts/power_sources.tcl prints them from a database and
+  `make check-power-sources` compares, but `make signoff` does not run that
+  check; the sign-off configuration names the synthesised netlist by its
+  path in build/, not through `flow`; the fakeram has no layout on this
+  machine, so the macros are empty cells in any GDS; the DRC deck runs on
+  63 of the die's 315 windows, drawn by sign-off, so 252 windows were not
+  checked; flow/clock_balance.tcl walks the tree in two procedures of the
+  same shape; the route stage stops after twenty passes and leaves what
+  remains as misses; the ECO's router works the whole die again in its
+  first pass (21,971 violations in run 27's round 1), so a round takes
+  about 50 minutes; `ECO_ROUNDS` is not part of the ECO stage's stamp; the
+  scan check compares the inversion parity of each flop, not its inversion
+  count; synthesis with the hierarchy kept maps 12,279 `INVx1` against
+  2,998 flat, which was not looked into; the placer's fences can't be
+  removed from a database, so global placement runs on a copy in a session
+  of its own; the stamps hash the checkout's absolute paths, so a build
+  folder moved to another clone rebuilds from synthesis.
 
 ## Tools
 
@@ -248,7 +235,9 @@ from Debian's packages.
 | `make bench` | `signoff run` of lock, design and bench |
 | `make model` | the protocol models in rumur (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `global`, `place`, `scan`, `cts`, `groute`, `route`, `eco`, `gds` | the flow stages, each saving a database in build/flow |
-| `make handoff` | abstract LEF, parasitics, SDC, a Liberty timing model for each corner, netlist, DEF and GDS in build/flow/handoff |
+| `make handoff` | abstract LEF, parasitics, SDC of both modes, a Liberty timing model for each corner (each written in a session of its own), pin table, netlist, DEF and GDS in build/flow/handoff |
+| `make handoff-b0` | the same views of B0 in build/b0/handoff |
+| `make views-a0`, `make views-b0` | copy the text views (LEF, Liberty, SDCs, pin table) of a revision into views/, which sign-off's `rebuilt` check holds to the ones just built |
 | `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, `signoff run` of every check (build/signoff/full), the project's checks and the floorplan check |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, and the run's main figures written to runs/signoff.csv for sign-off's record check |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
