@@ -28,12 +28,10 @@ arrival lies nearest that mean. Every ``set_input_delay`` and
 budgets in the tables below therefore count from the edge at the registers,
 which is later than the edge at ``clk`` by the block's insertion delay.
 
-At the end of run 27's global-route stage the mean arrival at the registers
-was 632.2 ps at the slow corner and 370.1 ps at the fast corner, on global
-route parasitics. Sign-off's port register check on run 27's routed
-database put the mean at 631.9 ps at SS, 465.3 ps at TT and 370.8 ps at FF.
-``make skew`` gives the figure on the hand-off parasitics; it has not been
-run on run 27. B0 keeps A0's clock tree and is routed again, and its
+The mean arrival at the registers, measured by ``make skew`` on run 27's
+routed A0 with its hand-off parasitics, is 631.9 ps at the slow corner and
+370.8 ps at the fast corner, and sign-off's port register check put it at
+465.3 ps at TT. B0 keeps A0's clock tree and is routed again, and its
 figures will come from ``make skew`` with ``SKEW_DB`` and ``SKEW_SPEF`` set
 to B0's files. B0 has not been built from a final A0 database yet.
 

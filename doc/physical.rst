@@ -515,8 +515,12 @@ from, it leaves no more failing endpoints and pins over a limit than the
 round before and fewer of either these or the violations, and no more
 negative slack in sum. The stage ends after a clean round, a round that is
 not kept, or its last round (``ECO_ROUNDS``, 3 by default). A round takes
-about 50 minutes on 12 threads, most of it in the router, whose first pass
-works the whole die again. The stage writes the kept
+35 to 50 minutes on 12 threads, most of it in the router, whose first pass
+works the whole die again. In run 27 that pass left 21,971 violations and
+the route ended at 10, but it moved the wires of 172 clock nets and of nets
+far from the changes, and the round measured -65.4 ps of setup at SS and
+-26.3 ps of hold at FF against -10.3 and -6.2 ps before it, so the stage
+kept the routed database as it was. The stage writes the kept
 round's database as ``eco.odb``, ``eco.def`` and ``eco.v``, which the GDS,
 the hand-off views, sign-off and the project's checks read, and traces the
 scan chains again.

@@ -99,8 +99,22 @@ without substitution: the router wrote its report to a file named
 command as a list and makes the number of rounds a make variable
 (``ECO_ROUNDS``), and ``make signoff ECO_ROUNDS=1`` of that commit went on
 from the ECO stage on run 27's build. Its repair session made the same
-changes as the first (322 cells, 467 nets, 1,954 further nets). It had not
-ended when the record was written.
+changes as the first (322 cells, 467 nets, 1,954 further nets), and its
+router passes left the same counts, in 34 minutes on a machine with less
+other work. Round 1 then measured::
+
+   eco round 1 slow: setup -65.4 ps, 9 ends, -337.8 ps in all; hold +1.6 ps, 0 ends, 0.0 ps in all; 22 slew and 0 capacitance misses
+   eco round 1 fast: setup +108.7 ps, 0 ends, 0.0 ps in all; hold -26.3 ps, 127 ends, -1257.7 ps in all; 17 slew and 0 capacitance misses
+   eco: round 1 leaves 175 misses, 10 router violations and -1595.5 ps against 370, 20 and -153.3 ps, round 0 is kept
+
+The repair mended the slew misses and most setup ends, but the router's
+first pass worked the whole die again, moved the wires of 172 clock nets
+and of signal nets far from the changes, and setup at SS fell to -65.4 ps
+and hold at FF to -26.3 ps on 127 ends. The stage kept round 0, so
+``eco.odb`` is the routed database as the route stage left it. Why the
+router reworks the whole die, whether it is the 1,954 nets whose wires the
+stage removes at gcell edges or the violations that the database already
+had, was not found.
 
 Sign-off of the routed database
 -------------------------------

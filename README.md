@@ -25,17 +25,17 @@ runs/layout.png run 27's routed layout.
 ## Targets and results
 
 Figures name their run; the runs are described in runs/ (runs/runs.rst).
-The figures below come from commit `9f994ee` (RTL `c97ea3d`), run 27:
-`make signoff FLOW_CORES=12` in a clone whose checkout equalled that commit,
-resumed at the route stage from a trial of the same content
-(runs/r27_signoff_channels.rst). Its sign-off figures are those of its
-routed database before the ECO, judged by `signoff run` with `-D flow=` on a
-folder that holds that database as `eco.odb` and its GDS, since the ECO
-stage stopped on a script fault (fixed in `18cad3f`); the project's own
-checks (`make checks`) were not run on it. Runs 21 and 22 are the last
-complete `make signoff` runs, of the flow before the placement fences. The
-function figures come from run 27's sign-off and the CI dry run of
-`9f994ee`. This is a flat block, so flat timing is its sign-off timing.
+The figures below come from run 27 (runs/r27_signoff_channels.rst):
+`make signoff FLOW_CORES=12 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record
+ECO_ROUNDS=1` of commit `18cad3f` (RTL `c97ea3d`) in a clone whose
+checkout equalled that commit. It ran to its end from the ECO stage on a
+build whose stages through the route came from the same flow content
+(commits `6e44633` and `9f994ee`, which differ from `18cad3f` only in the
+ECO scripts): global placement from run 26, placement to global routing
+at 4 threads, the route at 12. The ECO measured one round and kept the
+routed database, so the sign-off figures are those of the route stage's
+database. The function figures come from run 27's sign-off and the CI dry
+runs of `9f994ee` and `bb4da3e`. This is a flat block, so flat timing is its sign-off timing.
 Flow figures are the flow's own, with the flow SDC and estimated or
 extracted parasitics.
 
@@ -45,22 +45,22 @@ extracted parasitics.
 | Latency, uncontended, request pin to response pin | <= 7 cycles | 6 | 22, 27 |
 | Line and branch coverage | 90% | 100% (292 lines), 100% (72 branches) | 22, 27 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 with one more proved equivalent, 20 of 20 | 22, 27 |
-| Control outputs known after reset (four-state) | 0 unknown | 0 | 21, 22 |
+| Control outputs known after reset (four-state) | 0 unknown | 0 | 22, 27 |
 | `scan_out` tied low in the RTL (four-state check) | 0 bit samples not 0 | 0 | 21, 22 |
 | Cells after synthesis | about 50,000 planned, at most 74,000 | 45,910 with every unit's hierarchy kept through mapping (36,845 flat in run 22) | 27 |
 | `LINES_PER_SLICE` | 32 or 64, nearest 50,000 cells | 64 | r00 |
 | Setup, `func`, SS, placed, ideal clock | WNS >= -47 ps at placement | 0.0 ps, TNS 0 | 24, 27 |
 | Slice cells in their own column after global placement | the plan's columns and bands | 100% for every slice (21% for slice 3's registers in run 22) | 23, 27 |
-| Utilisation of the macro-free core | 50% | 56.8% after routing (27, sign-off cell area 9,398.2 um2); 52.1% in run 22 (8,620.7 um2) | 22, 27 |
+| Utilisation of the macro-free core | 50% | 51.9% placed (project check), 56.8% after routing (sign-off cell area 9,398.2 um2) (27); 52.1% routed in run 22 | 22, 27 |
 | Aspect ratio, west to east | about 1.5:1 | 1.500 (204.066 x 136.080 um core) | 22 |
 | A0 die area | fixed at RTL freeze | 29,257.4 um2 (208.386 x 140.400 um), sign-off goal passed | 27 |
-| SLVT share | <= 32% of cells | 20.1% of 58,320 routed cells (27, the ECO's count); 11.0% placed in run 22 | 22, 27 |
-| Scan chains, balanced, shift simulation | 8 chains within one flop | 8 chains of 1,677 flops; 8 of 8 return their pattern, 13,416 of 13,416 flops in order | 21, 22 |
+| SLVT share | <= 32% of cells | 25.1% synthesised, 23.0% placed, 20.1% of 58,320 routed cells (the ECO's count) | 27 |
+| Scan chains, balanced, shift simulation | 8 chains within one flop | 8 chains of 1,677 flops; 8 of 8 return their pattern, 13,416 of 13,416 flops in order | 22, 27 |
 | Clock skew over registers, SS and FF (flow estimate after the tree) | 40 ps | 34.5 ps, 40.0 ps | 27 |
 | Clock skew over registers at the end of the global-route stage, SS and FF | 40 ps | 67.1 ps, 47.8 ps (27); 56.9, 44.3 ps (26) (missed) | 26, 27 |
 | Macro clock pins from the registers' mean, end of the global-route stage, SS | within the skew | -6.7 to +27.7 ps (27); -1.7 to +75.5 ps (24) | 24, 27 |
-| Clock skew over registers and macro clock pins, routed, SS and FF (project check) | 40 ps | 123.6 ps, 62.7 ps (22) (missed); not run on run 27 | 22 |
-| Port registers about the mean arrival, routed, SS and FF (project check) | within 30 ps | 35.1 ps (missed), 26.3 ps (22); not run on run 27 | 22 |
+| Clock skew over registers and macro clock pins, routed, SS and FF (project check) | 40 ps | 106.8 ps, 66.2 ps (27); 123.6, 62.7 ps (22) (missed) | 22, 27 |
+| Port registers about the mean arrival, routed, SS and FF (project check) | within 30 ps | 49.4 ps, 41.1 ps (27); 35.1, 26.3 ps (22) (missed) | 22, 27 |
 | Global route overflow | 0 | 0 | 26, 27 |
 | Setup and hold at the end of the global-route stage, flow SDC | >= 0 | -1.8 ps, +8.1 ps (27); -9.1 ps, +7.0 ps (26) | 26, 27 |
 | Detailed routing violations | 0 | 20 after the router's twentieth pass (27, missed); 5,633 after run 26's ninth pass, when it was stopped | 26, 27 |
@@ -107,8 +107,8 @@ hold, routing only the changed nets), the hand-off targets of both
 revisions (`make handoff`, `make handoff-b0`, `make views-a0`,
 `make views-b0`) and the integration notes (doc/integration.rst).
 
-Open: closure of A0 to SIGNOFF PASS (the items below), the B0 database and
-its sign-off, the committed hand-off views, and the release. The design is
+Open: closure of A0 to SIGNOFF PASS (the items below), the B0 database,
+its views and its sign-off, and the release. The design is
 not signed off.
 
 ## Sign-off
@@ -127,22 +127,32 @@ inverters and took the router from 29,897 violations after its first pass
 to 20 after its twentieth, in 58 minutes on 12 threads. Synthesis to global
 placement took 11 minutes (run 26's stages, which run 27 kept), and run
 27's placement, scan and tree stages about 15 and its global-route stage
-about 30, at 4 threads. The ECO's round 1 resized
-9 cells, added 250 slew buffers on 117 nets and hold buffers, and routed
-467 changed and 1,954 further nets to 10 violations in 41 minutes, and
-then the stage stopped: its route had written the violation report under
-the name `$drc_report`, since OpenROAD's `tee` runs its command with no
-substitution. Commit `18cad3f` fixes that and makes the number of rounds a
-make variable. `make signoff ECO_ROUNDS=1` of `18cad3f` on run 27's build
-was running when this commit landed and has no figures here.
+about 30, at 4 threads. The ECO's first try stopped after its round 1
+(its route had written the violation report under the name `$drc_report`,
+since OpenROAD's `tee` runs its command with no substitution); commit
+`18cad3f` fixes that and makes the number of rounds a make variable. In
+the run of `18cad3f` the ECO's round 1 resized 9 cells, added 250 slew
+buffers on 117 nets and hold buffers, and routed 467 changed and 1,954
+further nets to 10 violations in 34 minutes, but the router's first pass
+worked the whole die again (21,971 violations) and moved 172 clock nets:
+setup fell to -65.4 ps at SS and hold to -26.3 ps at FF, so the stage kept
+the routed database. GDS and hand-off views took 2 minutes, `signoff run`
+20 on 8 threads, and the project's checks 2.
 
-Sign-off of run 27's routed database (before the ECO) gave **SIGNOFF FAIL**:
-24 checks passed; routing (20 router violations in the north band over
-slices 1 and 2, and in slice 3's channel), clocks (port registers at SS,
-and the clock slew row of signoff/pending, which no longer matches a
-failing item), rebuilt (no committed views yet) and record
-(runs/signoff.csv holds run 22's figures) failed; slack and electrical are
-open, with every failing item on signoff/pending.
+Run 27's `signoff run` gave **SIGNOFF FAIL**: 24 checks passed; routing (20
+router violations in the north band over slices 1 and 2, and in slice 3's
+channel), clocks (port registers at SS, and the clock slew row of the
+pending list of `18cad3f`, which no longer matched a failing item) and
+rebuilt (no committed views then) failed; slack and electrical were open,
+with every failing item on that pending list; record wrote
+runs/signoff.csv. With this commit's pending list (routing and the port
+register spread added, clock slew removed) and the views that run 27 built
+(views/a0), committed here, the same failures are all listed and `rebuilt`
+passes on run 27's build. The project's checks: four-state 0 unknown
+outputs, SLVT 25.1% synthesised and 23.0% placed, scan shift 8 of 8 chains
+and 13,416 flops in order, floorplan targets met, and the skew check missed
+(106.8 / 66.2 ps over registers and macro clock pins, port registers 49.4
+/ 41.1 ps from the mean, SS / FF).
 
 Worst slack of run 27's sign-off, by mode and corner (ns; setup, hold):
 
@@ -157,7 +167,7 @@ Run 22's (ns): `func` SS -0.0550 / -0.0087, TT +0.1010 / -0.0115, FF
 
 Open items, by class:
 
-- Timing (sign-off, run 27 before the ECO): setup -8.4 ps at SS on 17
+- Timing (sign-off, run 27): setup -8.4 ps at SS on 17
   endpoints, the worst from `u_slice1.lookup_select[7]` to the east macro's
   `ce_in`; the ECO's measure of the same database found 23 ends at -10.3 ps
   with its own extraction, worst at slice 3's `waiting` registers behind
@@ -168,7 +178,8 @@ Open items, by class:
   at TT and FF, the worst (411 ps) at the return crossbar's inputs on read
   data, which an `INVx6` now drives across the macro row with no buffer:
   the global-route stage's estimate held them under the limit. The ECO's
-  round 1 is meant to mend these; its figures are not in yet.
+  round 1 mended them (22 and 17 left) but was not kept, since its router
+  reworked the whole die.
 - Routing: 20 violations left by the route stage (15 metal spacing on M3 to
   the supply, the rest end-of-line rules), 18 of them at the north mouths
   of slices 1 and 2's channels, where each slice's 256 fill data branch
@@ -181,8 +192,9 @@ Open items, by class:
   nets are given M4 to M7 in global routing. Sign-off's port register
   spread missed at SS (49.4 ps against 47.2 ps, 74 of 2,211 port
   registers, the worst a return crossbar register at 582.5 ps against the
-  mean of 631.9 ps). The project's skew and port register checks
-  were not run on run 27.
+  mean of 631.9 ps). The project's skew check: 106.8 / 66.2 ps over
+  registers and macro clock pins, the latest a slice 2 north tag register
+  at 689.3 ps, and port registers 49.4 / 41.1 ps from the mean.
 - Utilisation: 56.8% of the macro-free core after routing against the
   plan's 50% (run 27; 52.1% in run 22), from the fences' and the repair's
   buffers; no unit or macro is reduced to meet it.
@@ -198,8 +210,8 @@ Open items, by class:
 - B0: the scripts, the pin comparison and `make handoff-b0` are written;
   B0 was tried through the tree stage on run 22's database (run 25,
   runs/r25_b0_trial.rst) and has not been built from a final A0 database,
-  routed or signed off. The hand-off views are not yet committed (sign-off's
-  `rebuilt` check fails until they are), and the release is not done.
+  routed or signed off. A0's text views from run 27 are committed in
+  views/a0; B0's are not built, and the release is not done.
 - Weaknesses: the power feed points in signoff/cluster_icache.toml are
   typed; scripts/power_sources.tcl prints them from a database and
   `make check-power-sources` compares, but `make signoff` does not run that
