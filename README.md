@@ -145,10 +145,12 @@ channel), clocks (port registers at SS, and the clock slew row of the
 pending list of `18cad3f`, which no longer matched a failing item) and
 rebuilt (no committed views then) failed; slack and electrical were open,
 with every failing item on that pending list; record wrote
-runs/signoff.csv. With this commit's pending list (routing and the port
-register spread added, clock slew removed) and the views that run 27 built
-(views/a0), committed here, the same failures are all listed and `rebuilt`
-passes on run 27's build. The project's checks: four-state 0 unknown
+runs/signoff.csv. With the pending list of `932b93f` (routing and the
+port register spread added, clock slew removed), the views that run 27
+built (views/a0) and its runs/signoff.csv, `signoff run -j 12` of
+`932b93f` on run 27's build gave **SIGNOFF OPEN**: 26 checks passed
+(rebuilt and record among them), and routing, slack, clocks and electrical
+are open, every failing item on signoff/pending. The project's checks: four-state 0 unknown
 outputs, SLVT 25.1% synthesised and 23.0% placed, scan shift 8 of 8 chains
 and 13,416 flops in order, floorplan targets met, and the skew check missed
 (106.8 / 66.2 ps over registers and macro clock pins, port registers 49.4
