@@ -464,28 +464,72 @@ used. The taps stay in place. The stage writes ``final.odb``, ``final.def`` and
 ECO
 ---
 
-The ``eco`` stage repairs the routed database in rounds. A round measures
-the database in a session of its own: the routed wires are extracted with
-the platform's OpenRCX rules, the one set of parasitics is read for both
-corners, and the session writes the worst setup and hold slack, the failing
-endpoints and their sum at each corner, the pins over Liberty's slew and
-capacitance limits, and the SLVT share (``flow/eco_find.tcl``). A second
-session repairs the same database on those parasitics and routes it, since
-extraction drops the router's patches from the database in memory:
+The ``eco`` stage repairs the routed database in rounds (``flow/eco.tcl``).
+Each round is measured in a session of its own: the routed wires are
+extracted with the platform's OpenRCX rules, the one set of parasitics is
+read for both corners, and the session writes the worst setup and hold
+slack, the failing endpoints and their sum at each corner, the pins over
+Liberty's slew and capacitance limits, and the SLVT share
+(``flow/eco_find.tcl``, ``flow/eco_extract.tcl``). Extraction drops the
+router's patches from the database in memory, so measuring and repairing
+never share a session.
+
+**Vt round.** The first repair swaps masters between the LVT, RVT and SLVT
+cells of one layout (``flow/eco_vt.tcl``): the pins, the outline and so
+every wire stay where they are, and the extracted parasitics remain those of
+the result. A swap of an OpenROAD session keeps the parasitics read from the
+SPEF (a trial swapped five cells of one path and read the same slack before
+and after reading the SPEF again). The round runs in two sessions, since the
+port budgets count from the register nearest the mean clock arrival, which
+the constraints choose when they are read: on run 27's database a session
+that went on after the clock step with the first choice read -0.6 ps of
+setup at SS, and a new session on its database -16.8 ps.
+
+1. Clock tree. Every buffer and inverter of the tree knows the registers and
+   macro clock pins below it. A buffer moves to a faster flavour where some
+   of its sinks lie more than 15 ps (12 ps at FF) after the registers' mean
+   arrival and the move, of up to about 6 ps at SS and 4 ps at FF, takes
+   none of them more than that before it, and to a slower flavour the other
+   way; only the highest such buffer of a branch moves in a pass, and the
+   tree is timed again after each of up to twelve passes. Clock gates and
+   the registers keep their cells.
+2. Setup. On each failing path at SS the cell of the data path with the
+   largest delay that has a faster flavour moves to it, one cell a path in
+   each of up to ten passes. SLVT stops at 31% of the cells (the limit is
+   32%). OpenROAD's own Vt swap (``repair_timing -sequence vt_swap``)
+   stopped with a segmentation fault in the global router's callback in
+   such a session, and is not used there.
+3. Slew. The driver of every net with a pin over Liberty's limit at either
+   corner moves to a faster flavour, up to SLVT.
+4. Hold. On each failing path the data path cell with the largest delay
+   whose setup slack keeps 25 ps moves to a slower flavour, one cell a path
+   in each pass, with a margin of 3 ps. The timer's path begins at the
+   clock's source, so the tree's cells are left out by name. Setup is then
+   repaired again.
+5. Useful skew. Where a setup path still fails with every cell at its
+   fastest flavour, the lowest clock buffer above its capture register that
+   has a slower flavour moves to it, if every register below that buffer
+   keeps 15 ps of setup on the paths it launches and 10 ps of hold on those
+   it captures; the log names the register and pin that stop it.
+
+**Routed rounds.** While misses or router violations are left, a routed
+round repairs the best database so far on its extracted parasitics and
+routes it:
 
 1. Setup, by Vt swap and sizing only (``repair_timing -sequence
-   vt_swap,sizeup``), while every net still has its wires. New buffers would
-   be judged on placement estimates, which gave +0.2 ps in a trial round on
-   run 22's database and -44.2 ps once routed and extracted. Swaps to SLVT
-   stop once SLVT reaches 32% of the cells.
-2. Slew and capacitance (``repair_design``), with the slew held to 290 ps
-   against Liberty's 320 ps, since some scan enable pins of the tag registers
-   are 7% slower at FF than at SS. New nets are estimated at 1.7 times the
-   platform's wire resistance and capacitance: in the same trial a net of 13
-   loads over 100 um was routed 245 um for a half perimeter of 146 um. A net
-   of more than 16 loads that still has a pin over the limit is split into
-   groups of up to 16 loads by halving its extent, each group behind a
-   ``BUFx4f``.
+   vt_swap,sizeup``), while every net still has its wires.
+2. Slew. The nets with a pin over 310 ps at either corner are taken from the
+   extracted parasitics before any net changes. A net of more than 16 loads
+   is split into groups of up to 16 loads by halving its extent, each group
+   behind a ``BUFx4f`` at its centre. Any other such net gets one
+   ``BUFx6f`` halfway between its driver and its loads' centre, or beside the
+   macro where that point lies on one, at the point that splits the net most
+   evenly: slice 0's read data inverters drove the return crossbar 155 um
+   away across the macro row in run 27 (391 ps at SS, 365 ps at FF, on the
+   wire's resistance more than the driver). ``repair_design``, which judges
+   every net by its own estimate, put 213 buffers on 89 nets of run 27's
+   database after the Vt round, which had 4 nets over the limit; it is no
+   longer run.
 3. Hold (``repair_timing -hold``), with the platform's wire values, since the
    hold buffers stand at their loads.
 
@@ -493,45 +537,49 @@ Registers and clock gates keep their cells and the clock nets their
 drivers. Every unchanged cell is locked while the new and resized cells are
 legalised, and a Vt swap within one layout does not count as a change. The
 nets that are new, have other pins or touch a changed cell lose their wires
-and get global routes by an incremental global route, and the detailed
-router routes them and mends the violations around them, to no violation or
-its twentieth pass as in the route stage. Antennas are checked, and the rows
-are filled again.
+and get global routes by an incremental global route.
+
+The detailed router routes every net that has global routes, and the
+global router leaves them on every net: in run 27's ECO round, with all of
+them, the router's first pass worked the whole die again (21,971
+violations), moved the wires of 172 clock nets and left -65.4 ps of setup
+at SS and -26.3 ps of hold at FF against -10.3 and -6.2 ps before it. Only
+the nets to route, and the signal nets named in the input database's router
+violations (which lose their wires), now keep their global routes; every
+other net keeps its wires and has its global routes taken away, so the
+router takes it as it stands. A trial on run 27's routed database with 104
+nets routed so had 192 violations after the first pass. A trial that also
+kept the global routes of every net within 2 um of a routed one kept them on
+39,510 nets, the whole die again, and was stopped.
 
 The router works on boxes of seven gcells and takes a pin into every box
 where the pin's own wire meets it. Where none of the pin's access points lies
 in that box, it stops with DRT-1231 (a pin without an access point): in run
 21 a scan enable pin reached 5 nm into the box west of its access point, and
-its M2 wire ended on the edge. Every net whose wire meets one of its pins on
-M2 or above across a gcell edge from the pin's access points is therefore
-routed again from its guides as well. Should the router still stop with
-DRT-1231, the pin is read from the router's log, its net loses its wires and
-the route runs again, up to eight times. Until run 22 the stage routed every
-signal net again instead (20 minutes for 45 hold buffers), which also moved
-every clock wire after the tree had been balanced.
+its M2 wire ended on the edge, and in the trials of run 27's database the
+same D pin of a fill unit queue register stopped it in its third pass.
+The pin is read from the router's log, its net loses its wires, gets its
+global routes back, and the route runs again, up to eight times. The router
+also rips up nets near its violations; a net without global routes can then
+be left without wires (11 nets in a trial on run 27's database), and such
+nets get their global routes back for up to two more routes. A round whose
+route still leaves a net open, or stops otherwise, is not kept.
 
-A round is kept when its route leaves no more violations than it started
-from, it leaves no more failing endpoints and pins over a limit than the
-round before and fewer of either these or the violations, and no more
-negative slack in sum. The stage ends after a clean round, a round that is
-not kept, or its last round (``ECO_ROUNDS``, 3 by default). A round takes
-35 to 50 minutes on 12 threads, most of it in the router, whose first pass
-works the whole die again. In run 27 that pass left 21,971 violations and
-the route ended at 10, but it moved the wires of 172 clock nets and of nets
-far from the changes, and the round measured -65.4 ps of setup at SS and
--26.3 ps of hold at FF against -10.3 and -6.2 ps before it, so the stage
-kept the routed database as it was. The stage writes the kept
-round's database as ``eco.odb``, ``eco.def`` and ``eco.v``, which the GDS,
-the hand-off views, sign-off and the project's checks read, and traces the
-scan chains again.
+A round is kept when it leaves fewer failing endpoints, pins over a limit
+and router violations together than the round before and takes no more than
+2 ps from a worst setup or hold slack; the Vt round is kept when it leaves
+fewer misses, or as many with less negative slack. The stage ends after a
+clean round, a round that is not kept, or its last round (``ECO_ROUNDS``, 3
+by default). It writes the kept round's database as ``eco.odb``,
+``eco.def`` and ``eco.v``, which the GDS, the hand-off views, sign-off and
+the project's checks read, and traces the scan chains again.
 
 In run 8 the router's first pass worked the whole die again, since the
 routed database still had violations, and ended with 8,181 against the
-5,195 it started from, after 36 minutes. The stage therefore repairs
-nothing when the route stage's violation report (``route_drc.rpt``) lists
-more than 200 violations, and ``eco.odb`` is then the routed database as
-measured. Fewer, such as the few dozen that run 27's route stage left after
-its passes stalled, are mended by the ECO's router along with its own.
+5,195 it started from, after 36 minutes. The stage therefore routes nothing
+when the route stage's violation report (``route_drc.rpt``) lists more than
+200 violations, and ``eco.odb`` is then the routed database after the Vt
+round.
 
 Run 22's hold misses at sign-off were all ``l2_fill_data`` into the fill
 unit's refill data register (``fill_data``), 54 endpoints at FF. On the worst

@@ -1,10 +1,13 @@
 # ECO on the routed database
-# Each round extracts the latest database, repairs setup, slew, capacitance
-# and hold on those parasitics, and routes the changed nets again, along with
-# the nets whose old wires would stop the router. Other wires move only where
-# the router mends its own violations. The stage ends on a clean round, after
-# its last round, or on a round that leaves no fewer misses or more negative
-# slack than the one before, whose database is then kept.
+# The routed database is extracted and measured first. A Vt round then swaps
+# masters between the flavours of one layout (clock tree balance, setup,
+# slew, hold) and routes nothing. Routed rounds follow while misses or
+# router violations are left: each extracts the latest database, repairs
+# setup, slew, capacitance and hold on those parasitics, and routes the
+# changed nets and those of the router's violations, while every other net
+# keeps its wires. The stage ends on a clean round, after its last round, or
+# on a round that is not kept (more misses, no fewer misses or violations,
+# or a worst slack more than 2 ps worse), whose predecessor is the result.
 set eco_dir [file dirname [info script]]
 proc eco_session {mode input round args} {
   set ::env(ECO_FIND) $mode
@@ -30,6 +33,20 @@ proc eco_total {figures} {
   return $total
 }
 
+# the most that a worst setup or hold slack below zero lost from one set of
+# figures to the next, in ps
+proc eco_loss {before after} {
+  set loss 0.0
+  foreach corner {slow fast} {
+    foreach key {setup hold} {
+      set was [expr {min(0.0, [dict get $before $corner $key])}]
+      set now [expr {min(0.0, [dict get $after $corner $key])}]
+      set loss [expr {max($loss, $was - $now)}]
+    }
+  }
+  return $loss
+}
+
 # failing endpoints and pins over a limit, at both corners
 proc eco_misses {figures} {
   set misses 0
@@ -52,6 +69,27 @@ eco_session measure final.odb 0
 source $::env(FLOW_BUILD)/eco_figures.tcl
 set best final.odb
 set best_round 0
+set best_drc $::env(REPORTS_DIR)/route_drc.rpt
+
+# The Vt round swaps masters of one layout and routes nothing; it is kept
+# if it leaves fewer misses, or as many and less negative slack.
+if {[eco_misses $figures]} {
+  set misses [eco_misses $figures]
+  set total [eco_total $figures]
+  eco_session vt final.odb vt ECO_SPEF eco_0.spef ECO_OUTPUT eco_vt_clock.odb ECO_VT_STEP clock
+  eco_session vt eco_vt_clock.odb vt ECO_SPEF eco_0.spef ECO_OUTPUT eco_vt.odb ECO_VT_STEP data
+  eco_session measure eco_vt.odb vt
+  set before $figures
+  source $::env(FLOW_BUILD)/eco_figures.tcl
+  if {[eco_misses $figures] < $misses || ([eco_misses $figures] == $misses && [eco_total $figures] > $total)} {
+    set best eco_vt.odb
+    set best_round vt
+  } else {
+    puts [format "eco: the Vt round leaves %d misses and %.1f ps against %d and %.1f ps, the routed database is kept" \
+      [eco_misses $figures] [eco_total $figures] $misses $total]
+    set figures $before
+  }
+}
 
 # On a database that the route stage left with many violations, the
 # router's first pass works the whole die again: in run 8 it took 36 minutes
@@ -66,24 +104,28 @@ if {!$rounds} {
 }
 
 for {set round 1} {$round <= $rounds && ([eco_misses $figures] || $violations)} {incr round} {
-  eco_session repair $best $round ECO_SPEF eco_$best_round.spef ECO_OUTPUT eco_$round.odb
-  set round_violations [eco_violations $::env(REPORTS_DIR)/eco_${round}_drc.rpt]
-  if {$round_violations > $violations} {
-    puts "eco: round $round left $round_violations router violations against $violations, round $best_round is kept"
+  if {[catch {eco_session repair $best $round ECO_SPEF eco_$best_round.spef ECO_OUTPUT eco_$round.odb ECO_DRC $best_drc} message]} {
+    puts "eco: round $round stopped ([lindex [split $message \n] 0]), round $best_round is kept"
     break
   }
+  set round_violations [eco_violations $::env(REPORTS_DIR)/eco_${round}_drc.rpt]
   set misses [eco_misses $figures]
   set total [eco_total $figures]
+  set previous $figures
   eco_session measure eco_$round.odb $round
   source $::env(FLOW_BUILD)/eco_figures.tcl
-  if {[eco_misses $figures] > $misses || ([eco_misses $figures] == $misses && $round_violations == $violations) ||
-      [eco_total $figures] < $total} {
-    puts [format "eco: round %d leaves %d misses, %d router violations and %.1f ps against %d, %d and %.1f ps, round %d is kept" \
-      $round [eco_misses $figures] $round_violations [eco_total $figures] $misses $violations $total $best_round]
+  # A round is kept if it leaves fewer misses and router violations together
+  # and takes no more than 2 ps from a worst slack.
+  if {[eco_misses $figures] + $round_violations >= $misses + $violations || [eco_loss $previous $figures] > 2.0} {
+    puts [format "eco: round %d leaves %d misses, %d router violations and %.1f ps against %d, %d and %.1f ps, and takes up to %.1f ps of a worst slack; round %s is kept" \
+      $round [eco_misses $figures] $round_violations [eco_total $figures] $misses $violations $total \
+      [eco_loss $previous $figures] $best_round]
+    set figures $previous
     break
   }
   set best eco_$round.odb
   set best_round $round
+  set best_drc $::env(REPORTS_DIR)/eco_${round}_drc.rpt
   set violations $round_violations
 }
 puts "eco: round $best_round is the result"

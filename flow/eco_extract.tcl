@@ -68,7 +68,7 @@ proc eco_figures {round} {
     set cap [eco_limit_misses $corner max_capacitance ${stem}_cap.rpt]
     lappend slews {*}$slew
     lappend caps {*}$cap
-    puts [format "eco round %d %s: setup %+.1f ps, %d ends, %.1f ps in all; hold %+.1f ps, %d ends, %.1f ps in all; %d slew and %d capacitance misses" \
+    puts [format "eco round %s %s: setup %+.1f ps, %d ends, %.1f ps in all; hold %+.1f ps, %d ends, %.1f ps in all; %d slew and %d capacitance misses" \
       $round $corner $setup $setup_ends $setup_total $hold $hold_ends $hold_total [llength $slew] [llength $cap]]
     dict set figures $corner [dict create setup $setup setup_ends $setup_ends setup_total $setup_total \
       hold $hold hold_ends $hold_ends hold_total $hold_total slew [llength $slew] cap [llength $cap]]
@@ -81,7 +81,7 @@ proc eco_figures {round} {
     error "eco: the limit reports name $slews pins over the slew limit and $caps over the capacitance limit, the timer counts [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count]"
   }
   lassign [eco_slvt_share] slvt cells
-  puts [format "eco round %d: SLVT %d of %d cells (%.1f%%)" $round $slvt $cells [expr {100.0 * $slvt / $cells}]]
+  puts [format "eco round %s: SLVT %d of %d cells (%.1f%%)" $round $slvt $cells [expr {100.0 * $slvt / $cells}]]
   dict set figures slvt_pct [expr {100.0 * $slvt / $cells}]
   set out [open $::env(FLOW_BUILD)/eco_figures.tcl w]
   puts $out [list set figures $figures]

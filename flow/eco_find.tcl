@@ -58,21 +58,6 @@ proc eco_same_layout {name other} {
   return [expr {[lindex $layouts 0] eq [lindex $layouts 1]}]
 }
 
-# rectangle of a master's box in an instance
-proc eco_placed {inst x0 y0 x1 y1} {
-  lassign [$inst getLocation] x y
-  set master [$inst getMaster]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  switch [$inst getOrient] {
-    R0 { return [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] }
-    MX { return [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]] }
-    MY { return [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]] }
-    R180 { return [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]] }
-  }
-  error "eco: orientation [$inst getOrient] of [$inst getName] is not handled"
-}
-
 # every point of a wire, with its layer
 proc eco_wire_points {wire} {
   set points {}
@@ -84,65 +69,6 @@ proc eco_wire_points {wire} {
     }
   }
   return $points
-}
-
-# The router cuts the die into boxes of 7 gcells, shifted by whole gcells
-# from pass to pass, and on a routed database it takes a pin into every box
-# where the pin's own wire meets it. Where none of the pin's access points
-# lies in that box, it stops with DRT-1231. In run 21 an SE pin reached 5 nm
-# into the box west of x = 143.640 um, its access point lay 9 nm east of that
-# edge, and its M2 wire ended on the edge. Every net whose wire meets one of
-# its pins on M2 or above across a gcell edge from the pin's preferred access
-# point is therefore routed again from its guides, which place the pins by
-# their access points. Pins on M1 are reached by vias at access points only.
-proc eco_seam_nets {} {
-  set block [ord::get_db_block]
-  set grid [[$block getGCellGrid] getGridX]
-  set origin [lindex $grid 0]
-  set step [expr {[lindex $grid 1] - $origin}]
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-    set points {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set access [lmap ap [$iterm getPrefAccessPoints] {lrange [eco_placed $inst {*}[$ap getPoint] {*}[$ap getPoint]] 0 1}]
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach box [$mpin getGeometry] {
-          set layer [$box getTechLayer]
-          if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
-          lassign [eco_placed $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-          set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
-          lassign [expr {$axis ? [list $y0 $y1] : [list $x0 $x1]}] low high
-          set sides {}
-          for {set edge [expr {$origin + int(floor(($low - $origin) / double($step)) + 1) * $step}]} {$edge < $high} {incr edge $step} {
-            lappend sides $low $edge $edge $high
-          }
-          foreach {from to} $sides {
-            set reached 0
-            foreach point $access {
-              set value [lindex $point $axis]
-              if {$value >= $from && $value <= $to} {
-                set reached 1
-              }
-            }
-            if {$reached} continue
-            if {![llength $points]} {
-              set points [eco_wire_points [$net getWire]]
-            }
-            foreach {name x y} $points {
-              set value [expr {$axis ? $y : $x}]
-              if {$name eq [$layer getName] && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 &&
-                  $value >= $from && $value <= $to} {
-                dict set nets $net 1
-              }
-            }
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $nets]
 }
 
 # loads halved across their longer extent, down to groups of size at most
@@ -170,9 +96,16 @@ proc eco_clock_wires {} {
   return $wires
 }
 
+if {$::env(ECO_FIND) eq "vt"} {
+  eco_read_spef $::env(FLOW_BUILD)/$::env(ECO_SPEF)
+  source [file join [file dirname [info script]] eco_vt.tcl]
+  exit
+}
+
 eco_read_spef $::env(FLOW_BUILD)/$::env(ECO_SPEF)
 remove_fillers
 global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
 set cells_before [eco_cells]
 set nets_before [eco_net_pins]
 set clock_before [eco_clock_wires]
@@ -199,33 +132,37 @@ if {100.0 * $slvt / $cells >= $slvt_limit} {
 # database and -44.2 ps once routed and extracted.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap,sizeup -verbose
 
-# Liberty's limit is 320 ps at every corner, and some pins are 7% slower at
-# the fast corner than at the slow one (the scan enable pins of the tag
-# registers, 338 against 316 ps), so the repair holds slew to 290 ps.
-set_max_transition 290 [current_design]
-
-# New nets are estimated from their Steiner trees at 1.7 times the
-# platform's wire resistance and capacitance. In round 1 on run 22's
-# database a net that repair_design made (13 loads over 100 um) was routed
-# 245 um for a half perimeter of 146 um and reached 534 ps of slew.
-set_wire_rc -signal -resistance 0.0549 -capacitance 0.295
-est::set_parasitics_src placement
-repair_design -verbose
-
-# repair_design judges a net by its driver and its own wire estimate, and
-# left the scan enable nets of the tag registers (92 loads on 123 fF, 316 ps
-# at the slow corner) as they were. Nets of more than 16 loads with a load
-# still over the limit get a buffer for each group of up to 16 loads.
-set wide {}
+# slew
+# Liberty's limit is 320 ps at every corner, and some pins are slower at the
+# fast corner than at the slow one (the scan enable pins of the tag
+# registers, 338 against 316 ps in run 22). The nets with a pin over 310 ps
+# at either corner are taken from the extracted parasitics, before any net
+# changes; the flow's extracted figures equalled sign-off's in run 27 (314
+# and 12 pins over the limit at SS and FF). repair_design, which judges
+# every net by its own estimate, put 213 buffers on 89 nets of run 27's
+# database after its Vt round, which had 4 nets over the limit; it is no
+# longer run.
+set_max_transition 310 [current_design]
+set slow_nets {}
 foreach corner {slow fast} {
   foreach name [eco_limit_misses $corner max_slew $::env(REPORTS_DIR)/eco_$::env(ECO_ROUND)_repair_$corner.rpt] {
-    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]]
-    if {[llength [$net getITerms]] > 17} {
-      dict set wide $net 1
-    }
+    dict set slow_nets [sta::sta_to_db_net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]] 1
   }
 }
-set dbu [$block getDbUnitsPerMicron]
+set_max_transition 320 [current_design]
+
+# Nets of more than 16 loads are split into groups of up to 16 loads, each
+# behind a buffer at its loads' centre: the scan enable nets of the tag
+# registers (92 loads on 123 fF, 316 ps at the slow corner) were such.
+set wide {}
+set long {}
+foreach net [dict keys $slow_nets] {
+  if {[llength [$net getITerms]] > 17} {
+    dict set wide $net 1
+  } else {
+    dict set long $net 1
+  }
+}
 set split 0
 foreach net [dict keys $wide] {
   set loads {}
@@ -250,10 +187,70 @@ foreach net [dict keys $wide] {
 }
 puts "eco: [dict size $wide] nets of more than 16 loads split into groups"
 
+# The other nets are long: in run 27, slice 0's read data inverters drove
+# the return crossbar 155 um away across the macro row (365 ps at FF, 391 ps
+# at SS, on the wire's resistance more than the driver). Each gets one
+# buffer halfway between its driver and its loads' centre, or, where that
+# point lies on a macro, at the nearest point beside the macro that splits
+# the net most evenly.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set halo [expr {2 * $dbu}]
+set halfway 0
+foreach net [dict keys $long] {
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } else {
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} continue
+  lassign $driver dx dy
+  set lx 0.0
+  set ly 0.0
+  foreach load $loads {
+    set lx [expr {$lx + [lindex $load 1] / double([llength $loads])}]
+    set ly [expr {$ly + [lindex $load 2] / double([llength $loads])}]
+  }
+  set px [expr {($dx + $lx) / 2.0}]
+  set py [expr {($dy + $ly) / 2.0}]
+  foreach macro $macros {
+    lassign $macro x0 y0 x1 y1
+    if {$px > $x0 - $halo && $px < $x1 + $halo && $py > $y0 - $halo && $py < $y1 + $halo} {
+      set best {}
+      foreach candidate [list [list [expr {$x0 - $halo}] $py] [list [expr {$x1 + $halo}] $py] \
+                              [list $px [expr {$y0 - $halo}]] [list $px [expr {$y1 + $halo}]]] {
+        lassign $candidate cx cy
+        set split [expr {max(abs($cx - $dx) + abs($cy - $dy), abs($cx - $lx) + abs($cy - $ly))}]
+        if {$best eq "" || $split < [lindex $best 0]} {
+          set best [list $split $cx $cy]
+        }
+      }
+      lassign $best - px py
+    }
+  }
+  set pins [lmap load $loads {get_pins [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]}]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [expr {$px / $dbu}] [expr {$py / $dbu}]] \
+    -buffer_name eco$::env(ECO_ROUND)_halfway$halfway -net_name eco$::env(ECO_ROUND)_halfway_net$halfway
+  puts [format "eco: %s gets a buffer at (%.1f, %.1f) um" [$net getName] [expr {$px / $dbu}] [expr {$py / $dbu}]]
+  incr halfway
+}
+
 # Hold buffers sit at their loads, where the platform's values hold. With
 # the raised ones, round 1 on run 22's database placed 19 hold buffers
 # against 62 and left 7 misses at the fast corner.
 source $::env(SET_RC_TCL)
+est::set_parasitics_src placement
 repair_timing -hold -hold_margin 0 -verbose
 
 # legalisation of the new and resized cells
@@ -313,11 +310,60 @@ foreach net [dict keys $touched] {
 puts "eco: [dict size $changed] new, resized or moved cells, [dict size $touched] nets to route, $wired of them had wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::env(ECO_ROUND).rpt
 
-set seams [eco_seam_nets]
-foreach net $seams {
-  odb::dbWire_destroy [$net getWire]
+# The router routes again every net that has global routes, and the global
+# router leaves them on every net: with them all, the router's first pass of
+# round 1 on run 27's database rerouted the whole die (21,971 violations,
+# 172 clock nets moved, setup -65.4 ps). Only the nets to route, and the
+# signal nets of the input database's router violations, keep theirs; the
+# others keep their wires and are taken as they stand. A trial on run 27's
+# routed database with 104 nets rerouted so had 192 violations after the
+# first pass. The routes taken away are kept for the nets that a DRT-1231
+# stop sends back to the router.
+set guided $touched
+if {[file exists $::env(ECO_DRC)]} {
+  set file [open $::env(ECO_DRC)]
+  foreach {- names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $file]] {
+    foreach source $names {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set guided $net 1
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+      }
+    }
+  }
+  close $file
+} else {
+  error "eco: no router report $::env(ECO_DRC) of the input database"
 }
-puts "eco: [llength $seams] nets meet a pin on a worker edge away from its access point and are routed again"
+
+set saved_guides {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $guided $net]} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set saved_guides $net $guides
+  $net clearGuides
+}
+proc eco_guide_again {net} {
+  if {![dict exists $::saved_guides $net]} return
+  foreach guide [dict get $::saved_guides $net] {
+    lassign $guide layer via x0 y0 x1 y1 congested jumper term
+    set made [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $made setIsJumper $jumper
+    $made setIsConnectedToTerm $term
+  }
+  dict unset ::saved_guides $net
+}
+puts "eco: [dict size $guided] nets keep their global routes, [dict size $saved_guides] are taken as routed"
+
 
 # detailed route
 # The router routes the nets without wires and mends the violations around
@@ -344,34 +390,65 @@ proc eco_pin_net {block name} {
   error "eco: the pin '$name' of a DRT-1231 message is on no net"
 }
 set stopped {}
-for {set attempt 1} {1} {incr attempt} {
-  # The Tcl error names only the message's number: the
-  # pin is read from the router's log.
-  set route_log $::env(LOG_DIR)/eco_$::env(ECO_ROUND)_route_$attempt.log
-  # tee runs its command as a list, with no substitution of its own.
-  if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 19 -verbose 1]} message]} {
-    break
+set attempt 0
+proc eco_route {} {
+  upvar #0 attempt attempt stopped stopped block block drc_report drc_report
+  while {1} {
+    incr attempt
+    # The Tcl error names only the message's number: the
+    # pin is read from the router's log.
+    set route_log $::env(LOG_DIR)/eco_$::env(ECO_ROUND)_route_$attempt.log
+    # tee runs its command as a list, with no substitution of its own.
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 19 -verbose 1]} message]} {
+      return
+    }
+    set file [open $route_log]
+    set text [read $file]
+    close $file
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> name] || $attempt >= 8 ||
+        $name in $stopped} {
+      error "eco: detailed route stopped: $message"
+    }
+    lappend stopped $name
+    set net [eco_pin_net $block $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    eco_guide_again $net
+    puts "eco: DRT-1231 on $name, the wires of [$net getName] are destroyed and the route runs again"
   }
-  set file [open $route_log]
-  set text [read $file]
-  close $file
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> name] || $attempt >= 8 ||
-      $name in $stopped} {
-    error "eco: detailed route stopped: $message"
+}
+
+# nets with two pins or more and no wires
+proc eco_open_nets {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      lappend open $net
+    }
   }
-  lappend stopped $name
-  set net [eco_pin_net $block $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  return $open
+}
+
+# A net without global routes that the router ripped up near one of its
+# violations can be left without wires: such nets get their global routes
+# back and the router runs again, up to twice.
+eco_route
+for {set again 1} {$again <= 2 && ![design_is_routed]} {incr again} {
+  set open [eco_open_nets]
+  foreach net $open {
+    eco_guide_again $net
   }
-  puts "eco: DRT-1231 on $name, the wires of [$net getName] are destroyed and the route runs again"
+  puts "eco: [llength $open] nets without wires after the route, among them [lmap net [lrange $open 0 4] {$net getName}]; they get their global routes back and the route runs again"
+  eco_route
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/antenna_eco_$::env(ECO_ROUND).rpt]} {
   repair_antennas
   detailed_route -output_drc $drc_report -droute_end_iter 19 -verbose 1
 }
 if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
+  set open [eco_open_nets]
+  error "eco: the design has unrouted nets, [llength $open] without wires: [lmap net [lrange $open 0 19] {$net getName}]"
 }
 
 set moved 0

@@ -4,7 +4,7 @@ FLOW_BUILD ?= build/flow
 FLOW_OUT = $(abspath $(FLOW_BUILD))
 FLOW_CORES ?= 4
 
-# A round of the ECO takes about 50 minutes, most of it in the router.
+# A routed round of the ECO takes about 40 minutes, most of it in the router.
 ECO_ROUNDS ?= 3
 
 # DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN.
@@ -53,7 +53,7 @@ $(FLOW_OUT)/groute.stamp: $(FLOW_OUT)/cts.stamp $(addprefix $(FLOW_ROOT)/flow/,g
 	$(flow_hash)
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/groute.stamp $(addprefix $(FLOW_ROOT)/flow/,route.tcl write_layout.tcl scan_trace.tcl) FORCE
 	$(flow_hash)
-$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_find.tcl eco_extract.tcl write_layout.tcl scan_trace.tcl clock_report.tcl corners.tcl constraints.tcl) FORCE
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_find.tcl eco_extract.tcl eco_vt.tcl write_layout.tcl scan_trace.tcl clock_report.tcl corners.tcl constraints.tcl) FORCE
 	$(flow_hash)
 $(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/eco.stamp FORCE
 	$(flow_hash)
