@@ -340,16 +340,14 @@ if {[file exists $::env(ECO_DRC)]} {
   error "eco: no router report $::env(ECO_DRC) of the input database"
 }
 
-set saved_guides {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $guided $net]} continue
+proc eco_take_guides {net} {
   set guides {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
     lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
       [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
   }
-  dict set saved_guides $net $guides
+  dict set ::saved_guides $net $guides
   $net clearGuides
 }
 proc eco_guide_again {net} {
@@ -361,6 +359,12 @@ proc eco_guide_again {net} {
     $made setIsConnectedToTerm $term
   }
   dict unset ::saved_guides $net
+}
+set saved_guides {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $guided $net]} {
+    eco_take_guides $net
+  }
 }
 puts "eco: [dict size $guided] nets keep their global routes, [dict size $saved_guides] are taken as routed"
 
@@ -432,10 +436,17 @@ proc eco_open_nets {} {
 
 # A net without global routes that the router ripped up near one of its
 # violations can be left without wires: such nets get their global routes
-# back and the router runs again, up to twice.
+# back, every routed net loses its own, and the router runs again, up to
+# twice. In a trial on run 27's database, a second route with the first
+# route's nets still holding theirs went from 21 violations to 78 and 42.
 eco_route
 for {set again 1} {$again <= 2 && ![design_is_routed]} {incr again} {
   set open [eco_open_nets]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+      eco_take_guides $net
+    }
+  }
   foreach net $open {
     eco_guide_again $net
   }
