@@ -503,7 +503,7 @@ setup at SS, and a new session on its database -16.8 ps.
    corner moves to a faster flavour, up to SLVT.
 4. Hold. On each failing path the data path cell with the largest delay
    whose setup slack keeps 25 ps moves to a slower flavour, one cell a path
-   in each pass, with a margin of 3 ps. The timer's path begins at the
+   in each pass, with a margin of 5 ps. The timer's path begins at the
    clock's source, so the tree's cells are left out by name. Setup is then
    repaired again.
 5. Useful skew. Where a setup path still fails with every cell at its
@@ -522,11 +522,14 @@ routes it:
    extracted parasitics before any net changes. A net of more than 16 loads
    is split into groups of up to 16 loads by halving its extent, each group
    behind a ``BUFx4f`` at its centre. Any other such net gets one
-   ``BUFx6f`` halfway between its driver and its loads' centre, or beside the
-   macro where that point lies on one, at the point that splits the net most
-   evenly: slice 0's read data inverters drove the return crossbar 155 um
-   away across the macro row in run 27 (391 ps at SS, 365 ps at FF, on the
-   wire's resistance more than the driver). ``repair_design``, which judges
+   ``BUFx6f`` halfway between its driver and its loads' centre, or, where
+   that point lies on a macro, beside the macro row or in a slice's channel
+   at the same height, at the point that splits the net most evenly, with
+   no more than 8 such buffers in one channel: slice 0's read data inverters
+   drove the return crossbar 155 um away across the macro row in run 27
+   (391 ps at SS, 365 ps at FF, on the wire's resistance more than the
+   driver), and in run 28 the halfway point put 25 of 36 buffers into slice
+   2's channel, where the router left 7 shorts. ``repair_design``, which judges
    every net by its own estimate, put 213 buffers on 89 nets of run 27's
    database after the Vt round, which had 4 nets over the limit; it is no
    longer run.
@@ -565,9 +568,10 @@ be left without wires (11 nets in a trial on run 27's database), and such
 nets get their global routes back for up to two more routes. A round whose
 route still leaves a net open, or stops otherwise, is not kept.
 
-A round is kept when it leaves fewer failing endpoints, pins over a limit
-and router violations together than the round before and takes no more than
-2 ps from a worst setup or hold slack; the Vt round is kept when it leaves
+A round is kept when its route leaves no more shorts than the database it
+started from (LVS sees them too: 4 of run 28's 7), it leaves fewer failing
+endpoints, pins over a limit and router violations together than the round
+before, and it takes no more than 2 ps from a worst setup or hold slack; the Vt round is kept when it leaves
 fewer misses, or as many with less negative slack. The stage ends after a
 clean round, a round that is not kept, or its last round (``ECO_ROUNDS``, 3
 by default). It writes the kept round's database as ``eco.odb``,

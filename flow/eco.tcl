@@ -65,6 +65,14 @@ proc eco_violations {report} {
   return $count
 }
 
+# shorts among them, which LVS sees as well
+proc eco_shorts {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type: (Cut )?Short$} [read $file]]
+  close $file
+  return $count
+}
+
 eco_session measure final.odb 0
 source $::env(FLOW_BUILD)/eco_figures.tcl
 set best final.odb
@@ -109,6 +117,13 @@ for {set round 1} {$round <= $rounds && ([eco_misses $figures] || $violations)} 
     break
   }
   set round_violations [eco_violations $::env(REPORTS_DIR)/eco_${round}_drc.rpt]
+  # In run 28 a round's route left 7 shorts where the route stage had left
+  # none, and sign-off's LVS found 4 of them: such a round is not kept.
+  set round_shorts [eco_shorts $::env(REPORTS_DIR)/eco_${round}_drc.rpt]
+  if {$round_shorts > [eco_shorts $best_drc]} {
+    puts "eco: round $round left $round_shorts shorts against [eco_shorts $best_drc], round $best_round is kept"
+    break
+  }
   set misses [eco_misses $figures]
   set total [eco_total $figures]
   set previous $figures

@@ -190,18 +190,36 @@ puts "eco: [dict size $wide] nets of more than 16 loads split into groups"
 # The other nets are long: in run 27, slice 0's read data inverters drove
 # the return crossbar 155 um away across the macro row (365 ps at FF, 391 ps
 # at SS, on the wire's resistance more than the driver). Each gets one
-# buffer halfway between its driver and its loads' centre, or, where that
-# point lies on a macro, at the nearest point beside the macro that splits
-# the net most evenly.
+# buffer halfway between its driver and its loads' centre or, where that
+# point lies on a macro, at the point beside the macro row or in a slice's
+# channel that splits the net most evenly. No channel takes more than 8
+# such buffers: in run 28 the halfway point put 25 of 36 into slice 2's
+# channel, and the router left 7 shorts there.
 set macros {}
+set channel_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+source [file join [file dirname [info script]] branches.tcl]
+dict for {slice channel} [branches::channels $block] {
+  lassign $channel left bottom right top
+  dict set channel_boxes $slice [list $left $bottom $right $top]
+}
+proc eco_on_macro {x y halo} {
+  foreach macro $::macros {
+    lassign $macro x0 y0 x1 y1
+    if {$x > $x0 - $halo && $x < $x1 + $halo && $y > $y0 - $halo && $y < $y1 + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
 set halo [expr {2 * $dbu}]
 set halfway 0
+set in_channel {}
 foreach net [dict keys $long] {
   set driver {}
   set loads {}
@@ -223,19 +241,29 @@ foreach net [dict keys $long] {
   }
   set px [expr {($dx + $lx) / 2.0}]
   set py [expr {($dy + $ly) / 2.0}]
-  foreach macro $macros {
-    lassign $macro x0 y0 x1 y1
-    if {$px > $x0 - $halo && $px < $x1 + $halo && $py > $y0 - $halo && $py < $y1 + $halo} {
-      set best {}
-      foreach candidate [list [list [expr {$x0 - $halo}] $py] [list [expr {$x1 + $halo}] $py] \
-                              [list $px [expr {$y0 - $halo}]] [list $px [expr {$y1 + $halo}]]] {
-        lassign $candidate cx cy
-        set split [expr {max(abs($cx - $dx) + abs($cy - $dy), abs($cx - $lx) + abs($cy - $ly))}]
-        if {$best eq "" || $split < [lindex $best 0]} {
-          set best [list $split $cx $cy]
-        }
+  if {[eco_on_macro $px $py $halo]} {
+    # beside the macro row, or in a channel at the same height
+    set candidates {}
+    set bottom [tcl::mathfunc::min {*}[lmap macro $macros {lindex $macro 1}]]
+    set top [tcl::mathfunc::max {*}[lmap macro $macros {lindex $macro 3}]]
+    lappend candidates [list $px [expr {$top + $halo}] ""] [list $px [expr {$bottom - $halo}] ""]
+    dict for {slice box} $channel_boxes {
+      lassign $box left low right high
+      if {$py > $low && $py < $high && (![dict exists $in_channel $slice] || [dict get $in_channel $slice] < 8)} {
+        lappend candidates [list [expr {($left + $right) / 2.0}] $py $slice]
       }
-      lassign $best - px py
+    }
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate cx cy slice
+      set split [expr {max(abs($cx - $dx) + abs($cy - $dy), abs($cx - $lx) + abs($cy - $ly))}]
+      if {$best eq "" || $split < [lindex $best 0]} {
+        set best [list $split $cx $cy $slice]
+      }
+    }
+    lassign $best - px py slice
+    if {$slice ne ""} {
+      dict incr in_channel $slice
     }
   }
   set pins [lmap load $loads {get_pins [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]}]

@@ -81,6 +81,12 @@ proc vt_inst {name} {
   return [sta::sta_to_db_inst $cell]
 }
 
+# Slacks that the timer reports, and the limits of find_timing_paths, are
+# in the constraints' time unit (ps here); clock latencies are in seconds.
+proc ps {value} {
+  return [sta::time_sta_ui [expr {$value * 1e-12}]]
+}
+
 set vt_swaps {}
 proc vt_swap {inst master why} {
   set from [[$inst getMaster] getName]
@@ -346,7 +352,7 @@ proc vt_setup {margin} {
     if {![dict size $chosen]} break
   }
 }
-set vt_setup_margin 3e-12
+set vt_setup_margin [ps 3]
 vt_setup $vt_setup_margin
 vt_report setup
 
@@ -387,9 +393,11 @@ vt_report slew
 # that is not yet the slowest flavour and whose worst setup slack leaves room
 # goes to a slower flavour, one cell a path in each pass, and the design is
 # timed again. The path as the timer gives it starts at the clock's source,
-# so the clock tree's cells are left out by name.
-set vt_hold_margin 3e-12
-set vt_setup_room 25e-12
+# so the clock tree's cells are left out by name. The margin of 5 ps covers
+# run 28's first Vt round, which left +0.2 ps at FF in the flow and -1.7 ps
+# at sign-off on one scan input.
+set vt_hold_margin [ps 5]
+set vt_setup_room [ps 25]
 proc vt_hold {} {
   set chosen {}
   foreach corner {fast slow} {
@@ -467,13 +475,13 @@ proc vt_room {sink} {
     set direction [get_property $pin direction]
     if {$direction eq "output"} {
       set slack [get_property $pin slack_max]
-      if {[string is double -strict $slack] && $slack < 15e-12} {
-        return "[get_full_name $pin] setup [format %.1f [expr {$slack * 1e12}]] ps"
+      if {[string is double -strict $slack] && $slack < [ps 15]} {
+        return "[get_full_name $pin] setup [format %.1f $slack]"
       }
     } elseif {$direction eq "input" && ![get_property $pin is_clock]} {
       set slack [get_property $pin slack_min]
-      if {[string is double -strict $slack] && $slack < 10e-12} {
-        return "[get_full_name $pin] hold [format %.1f [expr {$slack * 1e12}]] ps"
+      if {[string is double -strict $slack] && $slack < [ps 10]} {
+        return "[get_full_name $pin] hold [format %.1f $slack]"
       }
     }
   }
