@@ -28,12 +28,14 @@ arrival lies nearest that mean. Every ``set_input_delay`` and
 budgets in the tables below therefore count from the edge at the registers,
 which is later than the edge at ``clk`` by the block's insertion delay.
 
-The mean arrival at the registers, measured by ``make skew`` on run 27's
-routed A0 with its hand-off parasitics, is 631.9 ps at the slow corner and
-370.8 ps at the fast corner, and sign-off's port register check put it at
-465.3 ps at TT. B0 keeps A0's clock tree and is routed again, and its
+The mean arrival at the registers, measured by ``make skew`` on run 29's
+A0 with its hand-off parasitics, is 634.7 ps at the slow corner and
+371.6 ps at the fast corner, and sign-off's port register check put it at
+466.8 ps at TT (run 27, before the ECO's Vt balance of the tree: 631.9,
+370.8 and 465.3 ps). B0 keeps A0's clock tree and is routed again, and its
 figures will come from ``make skew`` with ``SKEW_DB`` and ``SKEW_SPEF`` set
-to B0's files. B0 has not been built from a final A0 database yet.
+to B0's files. B0 has not been built from a final A0 database yet; run 30
+routed it from run 27's A0 as a trial.
 
 The chip's clock tree must treat ``clk`` as a sink with this insertion delay,
 so that the block's registers and the chip's registers see the same edge.
@@ -148,7 +150,8 @@ the same points as A0's.
 
 The static drop of the block's own grid, from the feed points at the power of
 the TT workload with 4 mW for each data macro, is held to 3% of the supply
-on each rail. In run 27 it was 1.77% on VDD and 1.85% on VSS for A0. B0's
+on each rail. In run 29, as in run 27, it was 1.77% on VDD and 1.85% on
+VSS for A0. B0's
 drop has not been computed yet. The feed points
 are ideal sources in this figure. The drop of the chip's grid from its supply
 to the feed points comes on top of it and is the chip's to budget.
@@ -196,7 +199,7 @@ Die                             208.386 x 140.400 um      208.386 x 133.110 um
 Die area                        29,257.4 um2              27,738.3 um2
 Free area (core less macros)    16,533.5 um2              15,045.8 um2
 North pins, y of centre         at the top of the die     7.29 um lower
-Utilisation after routing       56.8% (run 27)            not built yet
+Utilisation after routing       56.8% (runs 27, 29)       not built yet
 ==============================  ========================  ========================
 
 Utilisation is the standard-cell area over the free area (Physical design,
@@ -256,8 +259,9 @@ just built, Liberty figures within 1%.
 Open items
 ----------
 
-- Neither revision has passed sign-off yet, and B0 has not yet been routed.
-  Every figure of B0 that comes from a run is still open.
+- Neither revision has passed sign-off yet. B0 was routed once as a trial
+  (run 30) and stopped far from clean; every figure of B0 that comes from a
+  run is still open.
 - There is no typical-corner Liberty model, although sign-off times the
   block at SS, TT and FF.
 - The memory's layout is missing from every GDS (Layout, above).

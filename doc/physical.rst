@@ -525,7 +525,8 @@ routes it:
    ``BUFx6f`` halfway between its driver and its loads' centre, or, where
    that point lies on a macro, beside the macro row or in a slice's channel
    at the same height, at the point that splits the net most evenly, with
-   no more than 8 such buffers in one channel: slice 0's read data inverters
+   no more than 8 buffers so moved in one channel (a halfway point that lies
+   in a channel itself is not counted; run 29 put 11 into slice 2's): slice 0's read data inverters
    drove the return crossbar 155 um away across the macro row in run 27
    (391 ps at SS, 365 ps at FF, on the wire's resistance more than the
    driver), and in run 28 the halfway point put 25 of 36 buffers into slice
