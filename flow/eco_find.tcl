@@ -193,8 +193,9 @@ puts "eco: [dict size $wide] nets of more than 16 loads split into groups"
 # buffer halfway between its driver and its loads' centre or, where that
 # point lies on a macro, at the point beside the macro row or in a slice's
 # channel that splits the net most evenly. No channel takes more than 8
-# such buffers: in run 28 the halfway point put 25 of 36 into slice 2's
-# channel, and the router left 7 shorts there.
+# buffers so moved (a halfway point in a channel itself is not counted): in
+# run 28 the halfway point put 25 of 36 into slice 2's channel, and the
+# router left 7 shorts there.
 set macros {}
 set channel_boxes {}
 foreach inst [$block getInsts] {

@@ -76,6 +76,24 @@ registers within 21.1 and 28.7 ps of the mean (target 30 ps, met);
 four-state 0 unknown outputs; SLVT 25.1% synthesised and 23.0% placed; scan
 8 of 8 chains with 13,416 flops in order; floorplan met.
 
+Trial after run 29
+------------------
+
+A routed round on run 29's database (its Vt round's ``eco_vt.odb`` and
+SPEF, in a scratch folder, 6 threads) with only the nets over Liberty's
+320 ps, and with points beside the macro row kept 5 um clear of the
+channels' mouths, buffered the 4 read data nets (two buffers in slice 2's
+channel, one at its north mouth, where the halfway point lay off the
+macros and the clearance did not apply, and one 6 um west of it), routed 8 nets with 17 keeping their global routes, and went from
+395 violations after the router's first pass to 16 after its last, with no
+clock net rerouted. Two of the 16 were shorts between nets of slice 2's
+north tag array at its north mouth (x 126 to 129 um, y 113 to 115 um),
+nets that the round rerouted because the route stage's violations named
+them; run 29's round left the same short between
+``u_slice2.u_tags_north._1425_`` and ``_1426_``. Such a round is not kept.
+The trial was not measured or signed off, and the flow was not changed
+for it.
+
 Not done: a second routed round; the flow's TT corner (sign-off only); the
 halfway buffers' placement away from slice 2's north mouth, where the fill
 data branch buffers, the tag arrays and the read data nets meet.

@@ -5,7 +5,7 @@ Each row is a run that decided something. Slack is in picoseconds, for the
 flow's SDC at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of
 setup uncertainty, clocks ideal until the clock tree exists, and hold at the
 fast corner. Area is the standard-cell area, macros excluded, from synthesis
-for runs 1 and 2, after the tree for runs 3 and 6, after global routing for runs 7, 11, 13, 20, 23, 24 and 26, at the end of the tree stage for run 17, and after routing for runs 8, 12, 18, 21, 22 and 27. A dash means that the
+for runs 1 and 2, after the tree for runs 3 and 6, after global routing for runs 7, 11, 13, 20, 23, 24 and 26, at the end of the tree stage for run 17, and after routing for runs 8, 12, 18, 21, 22, 27, 28 and 29. A dash means that the
 stage was not reached or the figure was not taken. Runs 5 and 6 are trials on
 run 4's databases: run 5 is run 4's tree routed globally with the new layer
 capacities (slack on the global routes before repair), and run 6 is the
@@ -53,7 +53,12 @@ pass, with the figures of the end of its global-route stage. Run 27 adds
 the tag branches and the read data inverters; its row gives the sign-off
 figures of its routed database before the ECO (worst setup at SS and hold
 at FF over both modes, sign-off's router checker, and sign-off's cell
-area).
+area). Runs 28 and 29 are ``make signoff`` of the ECO's Vt round and local
+routing in run 27's clone, going on from the ECO stage on run 27's routed
+database; their rows give the sign-off figures of the ECO's result in the
+same terms. Run 30 is B0 routed from run 27's A0, stopped after its router's
+thirteenth pass, with the figures of the end of its global-route stage and
+the router's count after its last pass.
 
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC     Area um2  Record
@@ -85,6 +90,9 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 25     c97ea3d        B0 clock tree        +0.1    --       -1.7    --        --      --        r25_b0_trial.rst
 26     c97ea3d        route (stopped)      -9.1    -13.6    +7.0    0         5,633   9,687     r26_signoff_branches.rst
 27     c97ea3d        sign-off (routed)    -8.4    -67.0    -5.9    0         20      9,398     r27_signoff_channels.rst
+28     c97ea3d        sign-off (ECO)       +1.9    0        -1.7    0         27      9,404     r28_signoff_vt_eco.rst
+29     c97ea3d        sign-off (ECO)       +4.6    0        +0.3    0         20      9,398     r29_signoff_vt_round.rst
+30     c97ea3d        B0 route (stopped)   -26.7   -354.9   -9.8    0         6,324   --        r30_b0_route_trial.rst
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 
 Runs of the function checks:

@@ -177,7 +177,11 @@ Open items, by class:
   buffers mended them in the flow (8 pins left at SS in run 28, none at
   FF), but their route left shorts at slice 2's north mouth in both runs;
   the cap on buffers per channel counts only buffers moved off a macro, and
-  run 29 put 11 into slice 2's channel.
+  run 29 put 11 into slice 2's channel. A trial on run 29's database that
+  buffered only the 4 nets over the limit left 16 router violations, 2 of
+  them shorts between slice 2's north tag nets, which the round rerouted
+  because the route stage's violations named them; the flow was not
+  changed for it (runs/r29_signoff_vt_round.rst).
 - Routing: the route stage's 20 violations (15 metal spacing on M3 to the
   supply, the rest end-of-line rules), 18 at the north mouths of slices 1
   and 2's channels, beside a supply strap's via stack where each slice's
@@ -211,8 +215,9 @@ Open items, by class:
   passes either way.
 - B0: run 30 (runs/r30_b0_route_trial.rst) built B0 from run 27's A0
   through the route for the first time: the global route had no overflow,
-  but the tree's skew was 131.5 ps at its end and the router started at
-  55,872 violations and came down by about a tenth a pass. B0 has no ECO,
+  but the tree's skew was 131.5 ps at its end, and the router started at
+  55,872 violations, came down by about a tenth a pass and was stopped
+  after its thirteenth at 6,324. B0 has no ECO,
   views or sign-off yet, and the release is not done.
 - Weaknesses: the power feed points in signoff/cluster_icache.toml are
   typed; scripts/power_sources.tcl prints them from a database and
