@@ -105,7 +105,7 @@ stage at 8 and 12 threads (run 24), the reason for the fill-unit mutant's
 changing verdict (doc/verification.rst), the unit and clock tree pictures
 (`make pictures`), the B0 scripts with the pin comparison, the fill data,
 tag and read data changes that keep the repair buffers out of the slice
-channels (runs 26 and 27), the clock pin slew at TT (41.2 ps in run 27),
+channels (runs 26 and 27), the clock pin slew at TT (41.2 ps in runs 27 and 29),
 the ECO on extracted parasitics with its Vt round (clock tree balance,
 setup, slew, hold and useful skew by swaps within one layout) and routed
 rounds that route only the changed nets (runs 28 and 29), setup and hold at
