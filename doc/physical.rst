@@ -518,13 +518,16 @@ routes it:
 
 1. Setup, by Vt swap and sizing only (``repair_timing -sequence
    vt_swap,sizeup``), while every net still has its wires.
-2. Slew. The nets with a pin over 310 ps at either corner are taken from the
-   extracted parasitics before any net changes. A net of more than 16 loads
+2. Slew. The nets with a pin over Liberty's 320 ps at either corner are
+   taken from the extracted parasitics before any net changes (run 29 took
+   those over 310 ps, 36 nets for 4 over the limit, and their buffers'
+   route left shorts). A net of more than 16 loads
    is split into groups of up to 16 loads by halving its extent, each group
    behind a ``BUFx4f`` at its centre. Any other such net gets one
    ``BUFx6f`` halfway between its driver and its loads' centre, or, where
-   that point lies on a macro, beside the macro row or in a slice's channel
-   at the same height, at the point that splits the net most evenly, with
+   that point lies on a macro, beside the macro row 5 um clear of any
+   channel's mouth or in a slice's channel at the same height, at the point
+   that splits the net most evenly, with
    no more than 8 buffers so moved in one channel (a halfway point that lies
    in a channel itself is not counted; run 29 put 11 into slice 2's): slice 0's read data inverters
    drove the return crossbar 155 um away across the macro row in run 27
@@ -548,13 +551,17 @@ global router leaves them on every net: in run 27's ECO round, with all of
 them, the router's first pass worked the whole die again (21,971
 violations), moved the wires of 172 clock nets and left -65.4 ps of setup
 at SS and -26.3 ps of hold at FF against -10.3 and -6.2 ps before it. Only
-the nets to route, and the signal nets named in the input database's router
-violations (which lose their wires), now keep their global routes; every
-other net keeps its wires and has its global routes taken away, so the
+the nets to route now keep their global routes; every other net keeps its
+wires and has its global routes taken away, so the
 router takes it as it stands. A trial on run 27's routed database with 104
 nets routed so had 192 violations after the first pass. A trial that also
 kept the global routes of every net within 2 um of a routed one kept them on
-39,510 nets, the whole die again, and was stopped.
+39,510 nets, the whole die again, and was stopped. The nets of the input's
+router violations are no longer routed again: on run 29's database a round
+that routed them with its 4 slew buffers left 16 violations, 2 of them
+shorts between slice 2's north tag nets at its north mouth, and one that
+left them as they were ended with the route stage's 20 violations and no
+short.
 
 The router works on boxes of seven gcells and takes a pin into every box
 where the pin's own wire meets it. Where none of the pin's access points lies

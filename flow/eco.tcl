@@ -112,7 +112,7 @@ if {!$rounds} {
 }
 
 for {set round 1} {$round <= $rounds && ([eco_misses $figures] || $violations)} {incr round} {
-  if {[catch {eco_session repair $best $round ECO_SPEF eco_$best_round.spef ECO_OUTPUT eco_$round.odb ECO_DRC $best_drc} message]} {
+  if {[catch {eco_session repair $best $round ECO_SPEF eco_$best_round.spef ECO_OUTPUT eco_$round.odb} message]} {
     puts "eco: round $round stopped ([lindex [split $message \n] 0]), round $best_round is kept"
     break
   }

@@ -135,14 +135,15 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap,sizeup -v
 # slew
 # Liberty's limit is 320 ps at every corner, and some pins are slower at the
 # fast corner than at the slow one (the scan enable pins of the tag
-# registers, 338 against 316 ps in run 22). The nets with a pin over 310 ps
-# at either corner are taken from the extracted parasitics, before any net
-# changes; the flow's extracted figures equalled sign-off's in run 27 (314
-# and 12 pins over the limit at SS and FF). repair_design, which judges
-# every net by its own estimate, put 213 buffers on 89 nets of run 27's
-# database after its Vt round, which had 4 nets over the limit; it is no
-# longer run.
-set_max_transition 310 [current_design]
+# registers, 338 against 316 ps in run 22). The nets with a pin over the
+# limit at either corner are taken from the extracted parasitics, before
+# any net changes; the flow's extracted figures equalled sign-off's in run
+# 27 (314 and 12 pins over the limit at SS and FF). In run 29, nets over
+# 310 ps were taken, 36 of them for 4 over the limit, and the route of their
+# buffers left 6 shorts in and around slice 2's channel. repair_design,
+# which judges every net by its own estimate, put 213 buffers on 89 nets of
+# run 27's database after its Vt round; it is not run.
+set_max_transition 320 [current_design]
 set slow_nets {}
 foreach corner {slow fast} {
   foreach name [eco_limit_misses $corner max_slew $::env(REPORTS_DIR)/eco_$::env(ECO_ROUND)_repair_$corner.rpt] {
@@ -247,7 +248,19 @@ foreach net [dict keys $long] {
     set candidates {}
     set bottom [tcl::mathfunc::min {*}[lmap macro $macros {lindex $macro 1}]]
     set top [tcl::mathfunc::max {*}[lmap macro $macros {lindex $macro 3}]]
-    lappend candidates [list $px [expr {$top + $halo}] ""] [list $px [expr {$bottom - $halo}] ""]
+    # Beside the row, a point is kept 5 um clear of each channel's mouth,
+    # where the fill data branch buffers and the slice's nets into the band
+    # crowd (run 29: five of the round's six shorts at slice 2's north
+    # mouth).
+    set side_x $px
+    set clear [expr {5 * $dbu}]
+    dict for {slice box} $channel_boxes {
+      lassign $box left low right high
+      if {$side_x > $left - $clear && $side_x < $right + $clear} {
+        set side_x [expr {abs($side_x - ($left - $clear)) < abs($side_x - ($right + $clear)) ? $left - $clear : $right + $clear}]
+      }
+    }
+    lappend candidates [list $side_x [expr {$top + $halo}] ""] [list $side_x [expr {$bottom - $halo}] ""]
     dict for {slice box} $channel_boxes {
       lassign $box left low right high
       if {$py > $low && $py < $high && (![dict exists $in_channel $slice] || [dict get $in_channel $slice] < 8)} {
@@ -342,32 +355,16 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # The router routes again every net that has global routes, and the global
 # router leaves them on every net: with them all, the router's first pass of
 # round 1 on run 27's database rerouted the whole die (21,971 violations,
-# 172 clock nets moved, setup -65.4 ps). Only the nets to route, and the
-# signal nets of the input database's router violations, keep theirs; the
-# others keep their wires and are taken as they stand. A trial on run 27's
-# routed database with 104 nets rerouted so had 192 violations after the
-# first pass. The routes taken away are kept for the nets that a DRT-1231
-# stop sends back to the router.
+# 172 clock nets moved, setup -65.4 ps). Only the nets to route keep
+# theirs; the others keep their wires and are taken as they stand. A trial
+# on run 27's routed database with 104 nets rerouted so had 192 violations
+# after the first pass. The routes taken away are kept for the nets that a
+# DRT-1231 stop sends back to the router. The nets of the router's
+# violations that the database came with are not routed again: on run 29's
+# database a round that also routed them left 2 shorts between slice 2's
+# north tag nets at its north mouth, and one that left them as they were
+# ended with the same 20 violations as the route stage and no short.
 set guided $touched
-if {[file exists $::env(ECO_DRC)]} {
-  set file [open $::env(ECO_DRC)]
-  foreach {- names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $file]] {
-    foreach source $names {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          dict set guided $net 1
-          if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-          }
-        }
-      }
-    }
-  }
-  close $file
-} else {
-  error "eco: no router report $::env(ECO_DRC) of the input database"
-}
 
 proc eco_take_guides {net} {
   set guides {}

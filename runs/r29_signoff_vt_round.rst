@@ -91,8 +91,25 @@ north tag array at its north mouth (x 126 to 129 um, y 113 to 115 um),
 nets that the round rerouted because the route stage's violations named
 them; run 29's round left the same short between
 ``u_slice2.u_tags_north._1425_`` and ``_1426_``. Such a round is not kept.
-The trial was not measured or signed off, and the flow was not changed
-for it.
+A second trial on the same database left those nets' wires as they were
+and routed only the 8 nets of the 4 buffers: the router went from 28
+violations to 20, the route stage's own (15 M3 spacing, 4 and 1
+end-of-line), with no short and no clock net rerouted. Its measure, with
+the flow's extraction: setup +4.3 ps at SS, hold +4.5 ps at SS and +0.3 ps
+at FF, and no pin over the slew limit at either corner. The flow now takes
+the nets over Liberty's limit, keeps points beside the macro row clear of
+the channels' mouths, and leaves the nets of the router's violations as
+they are (commit after ``75256c8``); neither trial was signed off, and no
+``make signoff`` has run with the change.
+
+A place-stage trial on the global placement of run 27's build put each
+slice's 256 fill data branch buffers in a grid over its channel's width at
+half density, from the second row above the macros up, instead of at one
+point. After legalisation they spanned, for slices 0 to 3, 11.5, 13.3, 15.0
+and 10.9 um in x and 6.5, 12.2, 13.5 and 5.4 um in y, against 7.3, 10.2,
+13.3 and 7.1 um and 8.6, 15.4, 14.6 and 8.9 um in run 27's placed database.
+It was not routed, so whether it clears the route stage's violations at the
+north mouths is not known, and the change was not committed.
 
 Not done: a second routed round; the flow's TT corner (sign-off only); the
 halfway buffers' placement away from slice 2's north mouth, where the fill

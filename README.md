@@ -180,13 +180,18 @@ Open items, by class:
   run 29 put 11 into slice 2's channel. A trial on run 29's database that
   buffered only the 4 nets over the limit left 16 router violations, 2 of
   them shorts between slice 2's north tag nets, which the round rerouted
-  because the route stage's violations named them; the flow was not
-  changed for it (runs/r29_signoff_vt_round.rst).
+  because the route stage's violations named them. A second trial that
+  left those nets as they were routed the 4 buffers with the route stage's
+  20 violations and no short, and its measure showed no pin over the slew
+  limit, setup +4.3 ps and hold +0.3 ps at FF; the flow now does so, but no
+  `make signoff` has run with it (runs/r29_signoff_vt_round.rst).
 - Routing: the route stage's 20 violations (15 metal spacing on M3 to the
   supply, the rest end-of-line rules), 18 at the north mouths of slices 1
-  and 2's channels, beside a supply strap's via stack where each slice's
-  256 fill data branch buffers stand. A placement trial that spreads those
-  buffers in a grid over the channel's width was not routed.
+  and 2's channels, where each slice's 256 fill data branch buffers stand;
+  the one read in detail is an M3 spacing marker against the M3 shape of a
+  supply strap's via stack, among ten of those buffers. A placement trial that
+  spreads the buffers in a grid over the channel's width was not routed
+  (runs/r29_signoff_vt_round.rst).
 - Clock tree: the project's skew check 46.9 / 45.4 ps against 40 ps after
   the ECO's Vt balance (106.8 / 66.2 ps before it); the latest registers
   are slice 3's north tag registers, whose own buffers are SLVT and whose
