@@ -92,15 +92,15 @@ nets that the round rerouted because the route stage's violations named
 them; run 29's round left the same short between
 ``u_slice2.u_tags_north._1425_`` and ``_1426_``. Such a round is not kept.
 A second trial on the same database left those nets' wires as they were
-and routed only the 8 nets of the 4 buffers: the router went from 28
+and routed only the 8 nets of the 4 buffers: the router went from 256
 violations to 20, the route stage's own (15 M3 spacing, 4 and 1
 end-of-line), with no short and no clock net rerouted. Its measure, with
 the flow's extraction: setup +4.3 ps at SS, hold +4.5 ps at SS and +0.3 ps
 at FF, and no pin over the slew limit at either corner. The flow now takes
 the nets over Liberty's limit, keeps points beside the macro row clear of
 the channels' mouths, and leaves the nets of the router's violations as
-they are (commit after ``75256c8``); neither trial was signed off, and no
-``make signoff`` has run with the change.
+they are (since the commit that records these trials); neither trial was
+signed off, and no ``make signoff`` has run with the change.
 
 A place-stage trial on the global placement of run 27's build put each
 slice's 256 fill data branch buffers in a grid over its channel's width at
