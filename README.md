@@ -38,7 +38,9 @@ placement from run 26, placement to global routing at 4 threads, the route
 at 12). The ECO's Vt round was kept and its routed round was not (it left 6
 shorts), so the wires are the route stage's. The verdict with the pending
 list that matches run 29 comes from `signoff run` of `e38048f` on run 29's
-build. The function figures come from run 29's sign-off and the CI dry
+build. Later commits change the ECO's routed round (which slew nets get
+buffers, and which nets it routes), tried on run 29's database but not
+signed off. The function figures come from run 29's sign-off and the CI dry
 runs. This is a flat block, so flat timing is its sign-off timing. Flow
 figures are the flow's own, with the flow SDC and estimated or extracted
 parasitics.
