@@ -1,11 +1,11 @@
 # ECO on the routed database
 # The routed database is extracted and measured first. A Vt round then swaps
 # masters between the flavours of one layout (clock tree balance, setup,
-# slew, hold) and routes nothing. Routed rounds follow while misses or
-# router violations are left: each extracts the latest database, repairs
-# setup, slew, capacitance and hold on those parasitics, and routes the
-# changed nets and those of the router's violations, while every other net
-# keeps its wires. The stage ends on a clean round, after its last round, or
+# slew, hold) and routes nothing. Routed rounds follow while misses are
+# left: each extracts the latest database, repairs setup, slew, capacitance
+# and hold on those parasitics, and routes the changed nets, while every
+# other net, those of the route stage's violations included, keeps its
+# wires. The stage ends on a clean round, after its last round, or
 # on a round that is not kept (more misses, no fewer misses or violations,
 # or a worst slack more than 2 ps worse), whose predecessor is the result.
 set eco_dir [file dirname [info script]]
@@ -102,16 +102,17 @@ if {[eco_misses $figures]} {
 # On a database that the route stage left with many violations, the
 # router's first pass works the whole die again: in run 8 it took 36 minutes
 # and left 8,181 violations against 5,195. Such a database is measured and
-# left. A few violations, such as the few dozen that run 27's route stage
-# stalled at in its last passes, are mended along with the ECO's own, and a
-# round is kept only if its route leaves no more than it started from.
+# left. A routed round leaves the nets of the route stage's violations as
+# they are (see eco_find.tcl), so a round runs only while there are misses
+# to repair: with none, it would route nothing and mend nothing. A round is
+# kept only if its route leaves no more violations than it started from.
 set violations [eco_violations $::env(REPORTS_DIR)/route_drc.rpt]
 set rounds [expr {$violations > 200 ? 0 : $::env(ECO_ROUNDS)}]
 if {!$rounds} {
   puts "eco: no repair, since the routed database has $violations router violations"
 }
 
-for {set round 1} {$round <= $rounds && ([eco_misses $figures] || $violations)} {incr round} {
+for {set round 1} {$round <= $rounds && [eco_misses $figures]} {incr round} {
   if {[catch {eco_session repair $best $round ECO_SPEF eco_$best_round.spef ECO_OUTPUT eco_$round.odb} message]} {
     puts "eco: round $round stopped ([lindex [split $message \n] 0]), round $best_round is kept"
     break
