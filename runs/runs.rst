@@ -5,7 +5,7 @@ Each row is a run that decided something. Slack is in picoseconds, for the
 flow's SDC at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of
 setup uncertainty, clocks ideal until the clock tree exists, and hold at the
 fast corner. Area is the standard-cell area, macros excluded, from synthesis
-for runs 1 and 2, after the tree for runs 3 and 6, after global routing for runs 7, 11, 13, 20, 23, 24 and 26, at the end of the tree stage for run 17, and after routing for runs 8, 12, 18, 21, 22, 27, 28 and 29. A dash means that the
+for runs 1 and 2, after the tree for runs 3 and 6, after global routing for runs 7, 11, 13, 20, 23, 24 and 26, at the end of the tree stage for run 17, and after routing for runs 8, 12, 18, 21, 22, 27, 28, 29 and 31. A dash means that the
 stage was not reached or the figure was not taken. Runs 5 and 6 are trials on
 run 4's databases: run 5 is run 4's tree routed globally with the new layer
 capacities (slack on the global routes before repair), and run 6 is the
@@ -58,7 +58,9 @@ routing in run 27's clone, going on from the ECO stage on run 27's routed
 database; their rows give the sign-off figures of the ECO's result in the
 same terms. Run 30 is B0 routed from run 27's A0, stopped after its router's
 thirteenth pass, with the figures of the end of its global-route stage and
-the router's count after its last pass.
+the router's count after its last pass. Run 31 is ``make signoff`` of the
+routed round on the slew nets, going on from the ECO stage in run 27's clone
+as runs 28 and 29, with the same figures as they.
 
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC     Area um2  Record
@@ -93,6 +95,7 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 28     c97ea3d        sign-off (ECO)       +1.9    0        -1.7    0         27      9,404     r28_signoff_vt_eco.rst
 29     c97ea3d        sign-off (ECO)       +4.6    0        +0.3    0         20      9,398     r29_signoff_vt_round.rst
 30     c97ea3d        B0 route (stopped)   -26.7   -354.9   -9.8    0         6,324   --        r30_b0_route_trial.rst
+31     c97ea3d        sign-off (ECO)       +5.1    0        +0.3    0         20      9,399     r31_signoff_slew_round.rst
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 
 Runs of the function checks:
