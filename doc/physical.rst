@@ -512,9 +512,10 @@ setup at SS, and a new session on its database -16.8 ps.
    keeps 15 ps of setup on the paths it launches and 10 ps of hold on those
    it captures; the log names the register and pin that stop it.
 
-**Routed rounds.** While misses or router violations are left, a routed
-round repairs the best database so far on its extracted parasitics and
-routes it:
+**Routed rounds.** While failing endpoints or pins over a limit are left,
+a routed round repairs the best database so far on its extracted
+parasitics and routes it. The route stage's own violations do not start a
+round, since a round leaves their nets as they are:
 
 1. Setup, by Vt swap and sizing only (``repair_timing -sequence
    vt_swap,sizeup``), while every net still has its wires.
@@ -581,7 +582,7 @@ started from (LVS sees them too: 4 of run 28's 7), it leaves fewer failing
 endpoints, pins over a limit and router violations together than the round
 before, and it takes no more than 2 ps from a worst setup or hold slack; the Vt round is kept when it leaves
 fewer misses, or as many with less negative slack. The stage ends after a
-clean round, a round that is not kept, or its last round (``ECO_ROUNDS``, 3
+round that leaves no miss, a round that is not kept, or its last round (``ECO_ROUNDS``, 3
 by default). It writes the kept round's database as ``eco.odb``,
 ``eco.def`` and ``eco.v``, which the GDS, the hand-off views, sign-off and
 the project's checks read, and traces the scan chains again.
