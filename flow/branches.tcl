@@ -61,23 +61,14 @@ proc branches::driver {net} {
 # Fill data. Each bit of the fill unit's write data drives one data macro in
 # every slice, four pins across the macro row. Every bit gets one buffer per
 # slice at the north mouth of that slice's channel, which drives the slice's
-# macro pin, so that the long part of the net runs in the north band. Placed
-# at one point, a slice's 256 buffers were legalised into one block of about
-# 4 x 5 um under a supply strap's via stack, and 18 of run 27's 20 router
-# violations were M3 spacing and end-of-line rules there. The buffers of a
-# slice therefore stand in a grid across the channel's width at half
-# density (one buffer every two buffer widths), from the second row above
-# the macros up.
+# macro pin, so that the long part of the net runs in the north band.
 proc branches::fill {block} {
   set master [master BUFx2_ASAP7_75t_R]
-  set site [[lindex [$block getRows] 0] getSite]
-  set row_height [$site getHeight]
-  set pitch [expr {2 * [$master getWidth]}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set nets [dict create]
   dict for {slice channel} [channels $block] {
     lassign $channel left bottom right top macros
-    set mouth($slice) [list $left [expr {$top + 2 * $row_height}] [expr {max(1, ($right - $left) / $pitch)}]]
-    set placed($slice) 0
+    set mouth($slice) [list [expr {($left + $right) / 2 - [$master getWidth] / 2}] [expr {$top + 2 * $row_height}]]
     foreach inst $macros {
       foreach iterm [$inst getITerms] {
         if {![string match wd_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
@@ -101,11 +92,7 @@ proc branches::fill {block} {
           lappend iterms $iterm
         }
       }
-      lassign $mouth($slice) x0 y0 columns
-      set x [expr {$x0 + ($placed($slice) % $columns) * $pitch}]
-      set y [expr {$y0 + ($placed($slice) / $columns) * $row_height}]
-      split $block $master fill_branch_${slice}_$index $net $iterms $x $y
-      incr placed($slice)
+      split $block $master fill_branch_${slice}_$index $net $iterms {*}$mouth($slice)
       incr count
     }
     incr index
