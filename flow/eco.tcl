@@ -1,5 +1,6 @@
 # ECO on the routed database
-# The routed database is extracted and measured first. A Vt round then swaps
+# The supply via stacks that the route stage's violations name are taken
+# out, and the database is extracted and measured. A Vt round then swaps
 # masters between the flavours of one layout (clock tree balance, setup,
 # slew, hold) and routes nothing. Routed rounds follow while misses are
 # left: each extracts the latest database, repairs setup, slew, capacitance
@@ -9,16 +10,16 @@
 # on a round that is not kept (more misses, no fewer misses or violations,
 # or a worst slack more than 2 ps worse), whose predecessor is the result.
 set eco_dir [file dirname [info script]]
-proc eco_session {mode input round args} {
-  set ::env(ECO_FIND) $mode
-  set ::env(ECO_INPUT) $input
-  set ::env(ECO_ROUND) $round
+proc eco_script {script args} {
   foreach {name value} $args {
     set ::env($name) $value
   }
-  set start [clock seconds]
   exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-    [file join $::eco_dir eco_find.tcl] >@ stdout 2>@ stderr
+    [file join $::eco_dir $script] >@ stdout 2>@ stderr
+}
+proc eco_session {mode input round args} {
+  set start [clock seconds]
+  eco_script eco_find.tcl ECO_FIND $mode ECO_INPUT $input ECO_ROUND $round {*}$args
   puts "eco: $mode session of round $round, [expr {([clock seconds] - $start + 30) / 60}] min"
 }
 
@@ -73,9 +74,12 @@ proc eco_shorts {report} {
   return $count
 }
 
-eco_session measure final.odb 0
+# supply via stacks at the route stage's violations
+eco_script eco_supply.tcl ECO_INPUT final.odb ECO_OUTPUT eco_supply.odb ECO_DRC $::env(REPORTS_DIR)/route_drc.rpt
+
+eco_session measure eco_supply.odb 0
 source $::env(FLOW_BUILD)/eco_figures.tcl
-set best final.odb
+set best eco_supply.odb
 set best_round 0
 set best_drc $::env(REPORTS_DIR)/route_drc.rpt
 
@@ -84,7 +88,7 @@ set best_drc $::env(REPORTS_DIR)/route_drc.rpt
 if {[eco_misses $figures]} {
   set misses [eco_misses $figures]
   set total [eco_total $figures]
-  eco_session vt final.odb vt ECO_SPEF eco_0.spef ECO_OUTPUT eco_vt_clock.odb ECO_VT_STEP clock
+  eco_session vt eco_supply.odb vt ECO_SPEF eco_0.spef ECO_OUTPUT eco_vt_clock.odb ECO_VT_STEP clock
   eco_session vt eco_vt_clock.odb vt ECO_SPEF eco_0.spef ECO_OUTPUT eco_vt.odb ECO_VT_STEP data
   eco_session measure eco_vt.odb vt
   set before $figures

@@ -1,0 +1,75 @@
+# Supply via stacks at the route stage's spacing violations
+# The M5 straps come down to the M2 rails through a via stack at every rail,
+# every 5.4 um. At the channels' mouths a signal wire on the M3 track beside
+# a stack's M3 pad stays too close to it after the router's last pass (run
+# 31: 16 of the 20 violations). Such a stack is taken out, so its rail joins
+# the straps at the neighbouring stacks, 5.4 um either side.
+source $::env(PLATFORM_TCL)
+read_db $::env(FLOW_BUILD)/$::env(ECO_INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# markers between a supply net and another net on M2 to M4
+set markers {}
+set file [open $::env(ECO_DRC)]
+set nets {}
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    set nets [regexp -all -inline {net:(VDD|VSS)\y} $sources]
+  } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (M[234])} $line -> x0 y0 x1 y1 layer]} {
+    foreach {match net} $nets {
+      lappend markers [list $net [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    }
+    set nets {}
+  }
+}
+close $file
+
+# the stack whose M2 to M3 via lies within 0.1 um of a marker
+set reach [expr {round(0.1 * $dbu)}]
+set stacks [dict create]
+foreach marker $markers {
+  lassign $marker name x0 y0 x1 y1
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach ||
+          [$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {![string match VIA23* [$via getName]]} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict set stacks "$name $x $y" [list $name $x $y]
+    }
+  }
+}
+
+# every via and pad at that point, M2 to M5
+set removed 0
+dict for {key stack} $stacks {
+  lassign $stack name x y
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($centre_x - $x) > 10 || abs($centre_y - $y) > 10} continue
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {![regexp {^VIA(23|34|45)} [$via getName]]} continue
+      } elseif {[[$box getTechLayer] getName] ni {M3 M4}} {
+        continue
+      }
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+  puts [format "eco_supply: %s stack at (%.3f, %.3f) um removed" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts "eco_supply: [llength $markers] supply markers, [dict size $stacks] stacks, $removed shapes removed"
+write_db $::env(FLOW_BUILD)/$::env(ECO_OUTPUT)
