@@ -662,12 +662,19 @@ Netlist and placement
 ~~~~~~~~~~~~~~~~~~~~~
 
 A0's clock tree buffers, balance chains, hold buffers and scan chains stay in
-the netlist as they are. Every cell starts at its A0 location. In the north
-band, from the top of the macro row to the north edge, the cell origins are
-scaled in y from A0's top row to B0's (by 0.7587), so that the cells keep
-their order, their neighbours and their distance to the macros, and the
-placement is then legalised. No fences are used, because the cells start from
-A0's fenced placement and only the legaliser moves them.
+the netlist as they are. Every cell starts at its A0 location. The north
+band, from the top of the macro row to the north edge, is 27 rows lower in
+B0, and A0 fills it unevenly. Its tag arrays are densest in the rows next to
+the macros and sparsest just below the north strip. The band is therefore
+mapped in y column by column, in columns of 100 sites (5.4 um). In each
+column the A0 rows share the B0 rows from the column's lowest occupied row
+up, in proportion to their cell area, so the column is evenly filled and its
+rows keep their order. The map is interpolated in x between column centres,
+so that an A0 row stays one row across a column edge, and the placement is
+then legalised. A uniform scale of the band (0.7587) pushed A0's dense rows
+past full in run 30, and legalisation moved cells by up to 12.1 um. No
+fences are used, because the cells start from A0's fenced placement and only
+the legaliser moves them.
 
 The tree is not built again. A new tree would replace A0's clock buffers, and
 the scan chains of A0 are stitched by clock leaf, so a new tree would call for

@@ -36,11 +36,11 @@ $(B0_OUT)/place.stamp: $(B0_OUT)/global.stamp $(addprefix $(FLOW_ROOT)/flow/,pla
 	$(call b0_hash)
 $(B0_OUT)/cts.stamp: $(B0_OUT)/place.stamp $(addprefix $(FLOW_ROOT)/flow/,clock_b0.tcl corners.tcl constraints.tcl clock_report.tcl scan_hold.tcl scan_trace.tcl scan_order.tcl) FORCE
 	$(call b0_hash,$(B0_FROM_OUT)/scan_chains.txt)
-$(B0_OUT)/groute.stamp: $(B0_OUT)/cts.stamp $(addprefix $(FLOW_ROOT)/flow/,global_route.tcl scan_hold.tcl) FORCE
+$(B0_OUT)/groute.stamp: $(B0_OUT)/cts.stamp $(addprefix $(FLOW_ROOT)/flow/,global_route_b0.tcl global_route.tcl scan_hold.tcl) FORCE
 	$(call b0_hash)
 $(B0_OUT)/route.stamp: $(B0_OUT)/groute.stamp $(addprefix $(FLOW_ROOT)/flow/,route.tcl write_layout.tcl scan_trace.tcl) FORCE
 	$(call b0_hash)
-$(B0_OUT)/eco.stamp: $(B0_OUT)/route.stamp $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_find.tcl eco_extract.tcl eco_vt.tcl branches.tcl write_layout.tcl scan_trace.tcl clock_report.tcl corners.tcl constraints.tcl) FORCE
+$(B0_OUT)/eco.stamp: $(B0_OUT)/route.stamp $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_find.tcl eco_extract.tcl eco_vt.tcl eco_supply.tcl branches.tcl write_layout.tcl scan_trace.tcl clock_report.tcl corners.tcl constraints.tcl) FORCE
 	$(call b0_hash)
 $(B0_OUT)/gds.stamp: $(B0_OUT)/eco.stamp FORCE
 	$(call b0_hash)
@@ -62,7 +62,7 @@ $(B0_OUT)/cts.odb: $(B0_OUT)/cts.stamp | $(B0_OUT)/placed.odb
 
 # groute, route and eco are A0's stages, run on B0's databases
 $(B0_OUT)/groute.odb: $(B0_OUT)/groute.stamp | $(B0_OUT)/cts.odb
-	$(call b0_stage,global_route)
+	$(call b0_stage,global_route_b0)
 
 $(B0_OUT)/final.odb: $(B0_OUT)/route.stamp | $(B0_OUT)/groute.odb
 	$(call b0_stage,route)
