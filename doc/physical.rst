@@ -474,6 +474,21 @@ Liberty's slew and capacitance limits, and the SLVT share
 router's patches from the database in memory, so measuring and repairing
 never share a session.
 
+**Supply via stacks.** The M5 straps, 5.4 um apart, meet every M2 rail
+through a stack of vias with M3 and M4 pads (``flow/eco_supply.tcl``). At
+the channels' mouths the route stage's router left signal wires on the M3
+track beside such a pad after its last pass: 16 of run 27's 20 violations
+were M3 spacing and end-of-line rules between a signal and VDD or VSS,
+against 15 stacks. Before anything else, the stage takes out every stack
+whose M2 to M3 via lies within 0.1 um of such a marker, its vias from M2
+to M5 and its M3 pad, so that its rail reaches the straps through the
+stacks 5.4 um to either side. A stack stays where its M2 rail has no other
+stack: the rails in a slice's channel run only between its two macros, and
+in run 33 two of them were left without a strap, which sign-off's LVS
+found as an open VSS. On run 31's routed database the stage now takes out
+13 stacks and keeps 2 in slice 3's channel; the drop at those rails was
+not computed apart from the block's IR drop check.
+
 **Vt round.** The first repair swaps masters between the LVT, RVT and SLVT
 cells of one layout (``flow/eco_vt.tcl``): the pins, the outline and so
 every wire stay where they are, and the extracted parasitics remain those of

@@ -47,6 +47,55 @@ foreach marker $markers {
   }
 }
 
+# A stack stays where its rail has no other one. In run 33 the rails in
+# slice 3's channel, between two macros, met the straps at one stack each,
+# and LVS found the rail open once it was taken out.
+proc rail_stacks {block name x y} {
+  set rail {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M2" &&
+          [$box xMin] <= $x && [$box xMax] >= $x && [$box yMin] <= $y && [$box yMax] >= $y} {
+        set rail [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  if {$rail eq {}} {
+    error "eco_supply: no $name rail on M2 at ($x, $y)"
+  }
+  set found {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {![string match VIA23* [$via getName]]} continue
+      set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($centre_y - $y) <= 10 && $centre_x >= [lindex $rail 0] && $centre_x <= [lindex $rail 1]} {
+        lappend found $centre_x
+      }
+    }
+  }
+  return $found
+}
+dict for {key stack} $stacks {
+  lassign $stack name x y
+  set others 0
+  foreach other [rail_stacks $block $name $x $y] {
+    if {abs($other - $x) > 10 && ![dict exists $stacks "$name $other $y"]} {
+      incr others
+    }
+  }
+  if {!$others} {
+    puts [format "eco_supply: %s stack at (%.3f, %.3f) um stays, its rail has no other" $name \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    dict unset stacks $key
+  }
+}
+
 # every via and pad at that point, M2 to M5
 set removed 0
 dict for {key stack} $stacks {
