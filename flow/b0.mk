@@ -65,10 +65,10 @@ $(B0_OUT)/groute.odb: $(B0_OUT)/groute.stamp | $(B0_OUT)/cts.odb
 	$(call b0_stage,global_route_b0)
 
 $(B0_OUT)/final.odb: $(B0_OUT)/route.stamp | $(B0_OUT)/groute.odb
-	$(call b0_stage,route)
+	$(call b0_stage,route) NUM_CORES=$(ROUTE_CORES)
 
 $(B0_OUT)/eco.odb: $(B0_OUT)/eco.stamp | $(B0_OUT)/final.odb
-	$(call b0_stage,eco)
+	$(call b0_stage,eco) NUM_CORES=$(ROUTE_CORES)
 
 $(B0_OUT)/eco.gds: $(B0_OUT)/gds.stamp | $(B0_OUT)/eco.odb
 	cp $(B0_OUT)/eco.def $(B0_OUT)/results/6_final.def

@@ -2,7 +2,11 @@ FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 FLOW_OUT = $(abspath $(FLOW_BUILD))
+# Runs repeat to the bit at one thread count, so the counts are pinned:
+# FLOW_CORES through the global-route stage, ROUTE_CORES for the router and
+# the ECO (run 27: 4 and 12).
 FLOW_CORES ?= 4
+ROUTE_CORES ?= 12
 
 # A routed round of the ECO takes about 40 minutes, most of it in the router.
 ECO_ROUNDS ?= 3
@@ -94,10 +98,10 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.stamp | $(FLOW_OUT)/scan.odb
 $(FLOW_OUT)/groute.odb: $(FLOW_OUT)/groute.stamp | $(FLOW_OUT)/cts.odb
 	$(call flow_stage,global_route)
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/route.stamp | $(FLOW_OUT)/groute.odb
-	$(call flow_stage,route)
+	$(call flow_stage,route) NUM_CORES=$(ROUTE_CORES)
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp | $(FLOW_OUT)/final.odb
-	$(call flow_stage,eco)
+	$(call flow_stage,eco) NUM_CORES=$(ROUTE_CORES)
 
 # GDS by the platform's KLayout merge, which finds the LEFs from the DEF's
 # folder, so the DEF is streamed from the results folder as in ORFS. The kit
