@@ -60,7 +60,13 @@ same terms. Run 30 is B0 routed from run 27's A0, stopped after its router's
 thirteenth pass, with the figures of the end of its global-route stage and
 the router's count after its last pass. Run 31 is ``make signoff`` of the
 routed round on the slew nets, going on from the ECO stage in run 27's clone
-as runs 28 and 29, with the same figures as they.
+as runs 28 and 29, with the same figures as they. Run 32 is the fill data
+branch grid from a clean clone, stopped in its route stage, with the figures
+of the end of its global-route stage and the router's count after its
+eighteenth pass. Runs 33 and 34 take supply via stacks out in the ECO, on run
+27's routed database: run 33's row gives its routed round's router count,
+and run 34 was cut off before its verdict. Run 36 is ``make signoff`` from a
+clean clone, with the same figures as run 31.
 
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC     Area um2  Record
@@ -96,6 +102,10 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 29     c97ea3d        sign-off (ECO)       +4.6    0        +0.3    0         20      9,398     r29_signoff_vt_round.rst
 30     c97ea3d        B0 route (stopped)   -26.7   -354.9   -9.8    0         6,324   --        r30_b0_route_trial.rst
 31     c97ea3d        sign-off (ECO)       +5.1    0        +0.3    0         20      9,399     r31_signoff_slew_round.rst
+32     c97ea3d        route (stopped)      +2.7    --       +4.9    0         487     --        r32_fill_branch_grid.rst
+33     c97ea3d        sign-off (ECO)       --      --       --      --        4       --        r33_signoff_supply_stacks.rst
+34     c97ea3d        ECO (no verdict)     --      --       --      --        --      --        r33_signoff_supply_stacks.rst
+36     c97ea3d        sign-off (ECO)       +5.1    0        +0.3    0         6       9,399     r36_signoff_clean.rst
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 
 Runs of the function checks:

@@ -23,6 +23,22 @@ cells. runs/clock_tree.png shows run 29's routed clock wires by layer, and
 runs/layout.png run 29's routed layout. Run 29's ECO changed only cell
 flavours, so its placement and wires are run 27's.
 
+## Latest run
+
+Run 36 (runs/r36_signoff_clean.rst) is `make signoff SIGNOFF_FLAGS=--record`
+of commit `742886a` from a clean clone, with the thread counts that the flow
+pins: **SIGNOFF OPEN**, 28 checks passed, `routing` open on 6 router
+violations (4 end-of-line rules at one tag register pin at slice 2's north
+mouth, 2 M3 spacing between VSS and one signal net at the supply via stacks
+kept in slice 3's channel), LVS, grid and IR drop passing after the ECO took
+13 supply via stacks out. Its timing, slew, area and skew figures are byte
+for byte run 31's (setup +5.1 ps at SS, hold +0.3 ps at FF, project skew
+47.2 / 45.5 ps, missed), and the table below, written for runs 29 and 31,
+holds for it except the routing row. Later commits add the ECO's violation
+session (flow/eco_violations.tcl), which no `make signoff` has run yet.
+Open: the 6 router violations, the project's skew target, B0 (database,
+views, sign-off) and the release.
+
 ## Targets and results
 
 Figures name their run; the runs are described in runs/ (runs/runs.rst).
