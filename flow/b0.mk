@@ -40,7 +40,7 @@ $(B0_OUT)/groute.stamp: $(B0_OUT)/cts.stamp $(addprefix $(FLOW_ROOT)/flow/,globa
 	$(call b0_hash)
 $(B0_OUT)/route.stamp: $(B0_OUT)/groute.stamp $(addprefix $(FLOW_ROOT)/flow/,route.tcl write_layout.tcl scan_trace.tcl) FORCE
 	$(call b0_hash)
-$(B0_OUT)/eco.stamp: $(B0_OUT)/route.stamp $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_find.tcl eco_extract.tcl eco_vt.tcl eco_supply.tcl branches.tcl write_layout.tcl scan_trace.tcl clock_report.tcl corners.tcl constraints.tcl) FORCE
+$(B0_OUT)/eco.stamp: $(B0_OUT)/route.stamp $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_find.tcl eco_extract.tcl eco_vt.tcl eco_supply.tcl eco_violations.tcl branches.tcl write_layout.tcl scan_trace.tcl clock_report.tcl corners.tcl constraints.tcl) FORCE
 	$(call b0_hash)
 $(B0_OUT)/gds.stamp: $(B0_OUT)/eco.stamp FORCE
 	$(call b0_hash)

@@ -8,7 +8,8 @@
 # other net, those of the route stage's violations included, keeps its
 # wires. The stage ends on a clean round, after its last round, or
 # on a round that is not kept (more misses, no fewer misses or violations,
-# or a worst slack more than 2 ps worse), whose predecessor is the result.
+# or a worst slack more than 2 ps worse), whose predecessor is kept. A last
+# session routes the nets of the violations that stand between signal wires.
 set eco_dir [file dirname [info script]]
 proc eco_script {script args} {
   foreach {name value} $args {
@@ -66,6 +67,23 @@ proc eco_violations {report} {
   return $count
 }
 
+# the signal nets that a report's violations name
+proc eco_signal_nets {report} {
+  set file [open $report]
+  set names {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        if {$name ni {VDD VSS} && $name ni $names} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $file
+  return $names
+}
+
 # shorts among them, which LVS sees as well
 proc eco_shorts {report} {
   set file [open $report]
@@ -75,13 +93,16 @@ proc eco_shorts {report} {
 }
 
 # supply via stacks at the route stage's violations
-eco_script eco_supply.tcl ECO_INPUT final.odb ECO_OUTPUT eco_supply.odb ECO_DRC $::env(REPORTS_DIR)/route_drc.rpt
+# (flow/eco_supply.tcl), which also writes the route stage's violations
+# that stand once those stacks are gone
+eco_script eco_supply.tcl ECO_INPUT final.odb ECO_OUTPUT eco_supply.odb \
+  ECO_DRC $::env(REPORTS_DIR)/route_drc.rpt ECO_REPORT eco_supply_drc.rpt
 
 eco_session measure eco_supply.odb 0
 source $::env(FLOW_BUILD)/eco_figures.tcl
 set best eco_supply.odb
 set best_round 0
-set best_drc $::env(REPORTS_DIR)/route_drc.rpt
+set best_drc $::env(REPORTS_DIR)/eco_supply_drc.rpt
 
 # The Vt round swaps masters of one layout and routes nothing; it is kept
 # if it leaves fewer misses, or as many and less negative slack.
@@ -110,7 +131,7 @@ if {[eco_misses $figures]} {
 # they are (see eco_find.tcl), so a round runs only while there are misses
 # to repair: with none, it would route nothing and mend nothing. A round is
 # kept only if its route leaves no more violations than it started from.
-set violations [eco_violations $::env(REPORTS_DIR)/route_drc.rpt]
+set violations [eco_violations $best_drc]
 set rounds [expr {$violations > 200 ? 0 : $::env(ECO_ROUNDS)}]
 if {!$rounds} {
   puts "eco: no repair, since the routed database has $violations router violations"
@@ -147,6 +168,50 @@ for {set round 1} {$round <= $rounds && [eco_misses $figures]} {incr round} {
   set best_round $round
   set best_drc $::env(REPORTS_DIR)/eco_${round}_drc.rpt
   set violations $round_violations
+}
+
+# The violations that stand get sessions of their own (flow/eco_violations.tcl):
+# the first routes the signal nets that they name; where its router then
+# leaves violations on other nets, the next starts again from the same
+# database with those nets added, up to three sessions. A session is kept
+# on fewer violations, no more shorts and no more misses, within 2 ps of
+# every worst slack.
+set standing [eco_violations $best_drc]
+set names [eco_signal_nets $best_drc]
+if {$standing > 0 && $standing <= 20 && [llength $names]} {
+  set input $best
+  for {set session 1} {$session <= 3} {incr session} {
+    set report $::env(REPORTS_DIR)/eco_nets_${session}_drc.rpt
+    set start [clock seconds]
+    if {[catch {eco_script eco_violations.tcl ECO_INPUT $input ECO_OUTPUT eco_nets_$session.odb \
+          ECO_NETS $names ECO_REPORT [file tail $report]} message]} {
+      puts "eco: violation session $session stopped ([lindex [split $message \n] 0]), round $best_round is kept"
+      break
+    }
+    set left [eco_violations $report]
+    puts "eco: violation session $session routed [llength $names] nets and left $left violations and [eco_shorts $report] shorts against $standing and [eco_shorts $best_drc], [expr {([clock seconds] - $start + 30) / 60}] min"
+    if {$left < $standing && [eco_shorts $report] <= [eco_shorts $best_drc]} {
+      set previous $figures
+      eco_session measure eco_nets_$session.odb nets
+      source $::env(FLOW_BUILD)/eco_figures.tcl
+      if {[eco_misses $figures] > [eco_misses $previous] || [eco_loss $previous $figures] > 2.0} {
+        puts [format "eco: violation session %d leaves %d misses against %d and takes up to %.1f ps of a worst slack, round %s is kept" \
+          $session [eco_misses $figures] [eco_misses $previous] [eco_loss $previous $figures] $best_round]
+        set figures $previous
+      } else {
+        set best eco_nets_$session.odb
+        set best_round nets
+        set best_drc $report
+      }
+      break
+    }
+    set more [lmap name [eco_signal_nets $report] {expr {$name in $names ? [continue] : $name}}]
+    if {![llength $more]} {
+      puts "eco: violation session $session named no other net, round $best_round is kept"
+      break
+    }
+    lappend names {*}$more
+  }
 }
 puts "eco: round $best_round is the result"
 

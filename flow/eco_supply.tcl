@@ -11,17 +11,26 @@ set dbu [$block getDbUnitsPerMicron]
 
 # markers between a supply net and another net on M2 to M4
 set markers {}
+set entries {}
 set file [open $::env(ECO_DRC)]
 set nets {}
+set entry {}
 while {[gets $file line] >= 0} {
+  append entry $line \n
   if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
     set nets [regexp -all -inline {net:(VDD|VSS)\y} $sources]
-  } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (M[234])} $line -> x0 y0 x1 y1 layer]} {
-    foreach {match net} $nets {
-      lappend markers [list $net [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+    set supply {}
+    if {$layer in {M2 M3 M4}} {
+      foreach {match net} $nets {
+        lappend supply [list $net [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+          [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+      }
     }
+    lappend markers {*}$supply
+    lappend entries [list $entry $supply]
     set nets {}
+    set entry {}
   }
 }
 close $file
@@ -29,8 +38,9 @@ close $file
 # the stack whose M2 to M3 via lies within 0.1 um of a marker
 set reach [expr {round(0.1 * $dbu)}]
 set stacks [dict create]
-foreach marker $markers {
+proc marker_stacks {block marker reach} {
   lassign $marker name x0 y0 x1 y1
+  set found {}
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] || [$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach ||
@@ -42,8 +52,16 @@ foreach marker $markers {
       if {![string match VIA23* [$via getName]]} continue
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      dict set stacks "$name $x $y" [list $name $x $y]
+      lappend found "$name $x $y"
     }
+  }
+  return $found
+}
+set marker_keys [dict create]
+foreach marker $markers {
+  dict set marker_keys $marker [marker_stacks $block $marker $reach]
+  foreach key [dict get $marker_keys $marker] {
+    dict set stacks $key [split $key]
   }
 }
 
@@ -121,4 +139,29 @@ dict for {key stack} $stacks {
   puts [format "eco_supply: %s stack at (%.3f, %.3f) um removed" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 puts "eco_supply: [llength $markers] supply markers, [dict size $stacks] stacks, $removed shapes removed"
+
+# the violations that stand, for the later rounds
+set file [open $::env(REPORTS_DIR)/$::env(ECO_REPORT) w]
+set left 0
+foreach item $entries {
+  lassign $item entry supply
+  set mended [llength $supply]
+  foreach marker $supply {
+    set gone 0
+    foreach key [dict get $marker_keys $marker] {
+      if {[dict exists $stacks $key]} {
+        set gone 1
+      }
+    }
+    if {!$gone} {
+      set mended 0
+    }
+  }
+  if {!$mended} {
+    puts -nonewline $file $entry
+    incr left
+  }
+}
+close $file
+puts "eco_supply: $left of [llength $entries] violations stand"
 write_db $::env(FLOW_BUILD)/$::env(ECO_OUTPUT)

@@ -57,7 +57,7 @@ $(FLOW_OUT)/groute.stamp: $(FLOW_OUT)/cts.stamp $(addprefix $(FLOW_ROOT)/flow/,g
 	$(flow_hash)
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/groute.stamp $(addprefix $(FLOW_ROOT)/flow/,route.tcl write_layout.tcl scan_trace.tcl) FORCE
 	$(flow_hash)
-$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_find.tcl eco_extract.tcl eco_vt.tcl eco_supply.tcl branches.tcl write_layout.tcl scan_trace.tcl clock_report.tcl corners.tcl constraints.tcl) FORCE
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/route.stamp $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_find.tcl eco_extract.tcl eco_vt.tcl eco_supply.tcl eco_violations.tcl branches.tcl write_layout.tcl scan_trace.tcl clock_report.tcl corners.tcl constraints.tcl) FORCE
 	$(flow_hash)
 $(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/eco.stamp FORCE
 	$(flow_hash)
