@@ -66,7 +66,10 @@ of the end of its global-route stage and the router's count after its
 eighteenth pass. Runs 33 and 34 take supply via stacks out in the ECO, on run
 27's routed database: run 33's row gives its routed round's router count,
 and run 34 was cut off before its verdict. Run 36 is ``make signoff`` from a
-clean clone, with the same figures as run 31.
+clean clone, with the same figures as run 31. Run 38 is B0's stages
+through global routing with the tree balanced again, on a stand-in for A0's
+final layout (run 37's tree-stage database), with the figures of the end of
+its global-route stage.
 
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC     Area um2  Record
@@ -106,6 +109,7 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 33     c97ea3d        sign-off (ECO)       --      --       --      --        4       --        r33_signoff_supply_stacks.rst
 34     c97ea3d        ECO (no verdict)     --      --       --      --        --      --        r33_signoff_supply_stacks.rst
 36     c97ea3d        sign-off (ECO)       +5.1    0        +0.3    0         6       9,399     r36_signoff_clean.rst
+38     c97ea3d        B0 global route      -15.7   -53.6    +5.8    0         --      --        r38_b0_tree_balance.rst
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 
 Runs of the function checks:
