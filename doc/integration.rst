@@ -32,7 +32,8 @@ The mean arrival at the registers, measured by ``make skew`` on run 29's
 A0 with its hand-off parasitics, is 634.7 ps at the slow corner and
 371.6 ps at the fast corner, and sign-off's port register check put it at
 466.8 ps at TT (run 27, before the ECO's Vt balance of the tree: 631.9,
-370.8 and 465.3 ps). B0 keeps A0's clock tree and is routed again, and its
+370.8 and 465.3 ps). B0 keeps A0's clock tree, balanced again on its own placement with added
+delay chains, and is routed again, and its
 figures will come from ``make skew`` with ``SKEW_DB`` and ``SKEW_SPEF`` set
 to B0's files. B0 has not been built from a final A0 database yet; run 30
 routed it from run 27's A0 as a trial.

@@ -696,7 +696,16 @@ the scan chains of A0 are stitched by clock leaf, so a new tree would call for
 a new stitch and a new scan order. The chains are therefore left as they are,
 and the tree stage traces them and stops if any chain differs from A0's chain
 file in its flops or their order. Buffers and inverter pairs on the links are
-not compared. Repair is by sizing and buffering only. The resizer runs without
+not compared. The tree's own buffers stay, and the tree is balanced again
+on B0's placement with A0's branch balance (Clock tree): the north band's
+sinks moved with the lower edge, and without it the skew over registers
+at the end of B0's global-route stage was 115.4 / 64.0 ps (SS / FF) in a
+trial on run 29's A0, against 69.1 / 45.4 ps with it in run 38, on a
+stand-in for A0. Its delay chains are buffers, numbered on from A0's, and a
+clock gate or macro that it moves goes to another net of the same tree,
+which the frozen check's logic rule allows; a pin behind one of A0's delay
+chains is not moved, since that chain would lose its load. Repair is by
+sizing and buffering only. The resizer runs without
 pin swaps, gate cloning and buffer removal, and hold on the scan links is
 mended with ``BUFx2`` chains as in A0. Global routing, detailed routing and the
 hold ECO are A0's stages, run on B0's databases.
@@ -708,8 +717,10 @@ b0-floorplan    ``floorplan_b0.tcl``, ``taps.tcl``      ``floorplan.odb``
 b0-pdn          ``pdn.tcl``                             ``pdn.odb``
 b0-global       ``global_b0.tcl``                       ``global.odb``
 b0-place        ``place_b0.tcl``                        ``placed.odb``
-b0-cts          ``clock_b0.tcl``, ``scan_hold.tcl``,    ``cts.odb``,
-                ``scan_trace.tcl``, ``scan_order.tcl``  ``scan_chains.txt``
+b0-cts          ``clock_b0.tcl``,                       ``cts.odb``,
+                ``clock_balance.tcl``,                  ``scan_chains.txt``
+                ``scan_hold.tcl``, ``scan_trace.tcl``,
+                ``scan_order.tcl``
 b0-groute       ``global_route.tcl``                    ``groute.odb``
 b0-route        ``route.tcl``                           ``final.odb``
 b0-eco          ``eco.tcl``                             ``eco.odb``
