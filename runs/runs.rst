@@ -5,7 +5,7 @@ Each row is a run that decided something. Slack is in picoseconds, for the
 flow's SDC at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of
 setup uncertainty, clocks ideal until the clock tree exists, and hold at the
 fast corner. Area is the standard-cell area, macros excluded, from synthesis
-for runs 1 and 2, after the tree for runs 3 and 6, after global routing for runs 7, 11, 13, 20, 23, 24 and 26, at the end of the tree stage for run 17, and after routing for runs 8, 12, 18, 21, 22, 27, 28, 29 and 31. A dash means that the
+for runs 1 and 2, after the tree for runs 3 and 6, after global routing for runs 7, 11, 13, 20, 23, 24 and 26, at the end of the tree stage for run 17, and after routing for runs 8, 12, 18, 21, 22, 27, 28, 29, 31, 36 and 37. A dash means that the
 stage was not reached or the figure was not taken. Runs 5 and 6 are trials on
 run 4's databases: run 5 is run 4's tree routed globally with the new layer
 capacities (slack on the global routes before repair), and run 6 is the
@@ -66,7 +66,9 @@ of the end of its global-route stage and the router's count after its
 eighteenth pass. Runs 33 and 34 take supply via stacks out in the ECO, on run
 27's routed database: run 33's row gives its routed round's router count,
 and run 34 was cut off before its verdict. Run 36 is ``make signoff`` from a
-clean clone, with the same figures as run 31. Run 38 is B0's stages
+clean clone, with the same figures as run 31. Run 37 is ``make signoff``
+of the ECO's violation sessions from a clean clone, with the same figures.
+Run 38 is B0's stages
 through global routing with the tree balanced again, on a stand-in for A0's
 final layout (run 37's tree-stage database), with the figures of the end of
 its global-route stage.
@@ -109,6 +111,7 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 33     c97ea3d        sign-off (ECO)       --      --       --      --        4       --        r33_signoff_supply_stacks.rst
 34     c97ea3d        ECO (no verdict)     --      --       --      --        --      --        r33_signoff_supply_stacks.rst
 36     c97ea3d        sign-off (ECO)       +5.1    0        +0.3    0         6       9,399     r36_signoff_clean.rst
+37     c97ea3d        sign-off (ECO)       +5.1    0        +0.3    0         1       9,399     r37_signoff_violation_session.rst
 38     c97ea3d        B0 global route      -15.7   -53.6    +5.8    0         --      --        r38_b0_tree_balance.rst
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 
