@@ -95,9 +95,13 @@ What was not checked
   the input pin A of ``u_slice3.u_tags_north._2984_`` (INVx1), whose pin
   spans x 169.902 to 169.962 um and y 107.487 to 107.703 um, right beside
   the kept VSS stack at 169.912, 107.460 um. Any access to that pin meets
-  the stack's M3 shape, so rerouting the net cannot clear it; moving that
-  inverter off the stack, or keeping cells from the kept stacks' reach,
-  was not tried.
+  the stack's M3 shape, so rerouting the net cannot clear it. A trial on
+  this run's database (scripts outside the flow) found no free gap for the
+  inverter, with a site of padding each side, in its own row or the two
+  rows either side at least 0.4 um from the stack, and the legaliser, with
+  a placement blockage over the marker, moved 75 cells (179 with a blockage
+  four rows high); neither was routed. Moving the stack along its M2 rail
+  instead was not tried.
 - The DRC deck ran on 63 of the die's 315 windows, drawn by sign-off.
 - B0 was not built to its end from this run (run 39 took its stages
   through global routing).

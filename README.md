@@ -48,10 +48,13 @@ run` is not at PASS and the skew check fails.
 netlist to its end. Run 38 (runs/r38_b0_tree_balance.rst) tried B0's stages
 through global routing on a stand-in for A0 with the tree balanced again
 (skew 69.1 / 45.4 ps at the end of the stage, no overflow, setup -15.7 ps).
-Run 39 builds B0 from run 37's final A0
+Run 39 (runs/r39_b0_from_run37.rst) built B0 from run 37's final A0
 netlist and database with that step: at the end of its tree stage the skew
-is 43.0 / 44.2 ps (85.7 / 35.0 ps before the balance, which added 452
-buffers), setup and hold +0.4 / +0.1 ps, and A0's scan order is kept.
+was 43.0 / 44.2 ps (85.7 / 35.0 ps before the balance, which added 452
+buffers), setup and hold +0.4 / +0.1 ps, and A0's scan order was kept; but
+after its global route the skew was 106.4 / 72.0 ps and setup -259.2 ps
+before repair, far worse than on the stand-in, and the run was stopped in
+that stage's repairs.
 B0's route, ECO, views and sign-off, and the release, are open.
 
 Closed: the specification, the interface specification and the design
@@ -165,7 +168,9 @@ By class, with the run that gave each figure:
   violations and do not go on from it. The net's load is the input pin of
   the inverter `u_slice3.u_tags_north._2984_`, which lies right beside that
   VSS stack (read from the database), so rerouting the net cannot clear
-  it; moving the inverter off the stack was not tried.
+  it. A trial on run 37's database found no free gap for the inverter
+  near it, and the legaliser moved 75 cells to clear it; neither was
+  routed, and moving the stack along its rail was not tried.
 - Clock tree (A0, run 37): the project's skew check gives 47.2 ps, 45.5 ps over
   registers and macro clock pins against 40 ps. The skew is 34.5 / 40.0 ps
   after the tree and 67.1 / 47.8 ps at the end of the global-route stage;
@@ -183,7 +188,11 @@ By class, with the run that gave each figure:
   extra iterations to reach no overflow. Run 30 (from run 27's A0) started
   the router at 55,872 violations and was stopped at 6,324 after thirteen
   passes; no B0 route has run since the north band's column mapping and the
-  balance step.
+  balance step. On A0's final netlist (run 39) the tree came out of global
+  routing at 106.4 / 72.0 ps with setup at -259.2 ps before repair, against
+  69.1 / 48.9 ps and -51.4 ps on the stand-in; the ECO's Vt balance and
+  buffers in that netlist were tuned on A0's routed parasitics, and which
+  registers and paths fail was not read.
 - Time: a `make signoff` of A0 takes about 4.75 hours from a clean
   checkout, and B0 starts from A0's final database, so A0 and B0 from one
   clean checkout take longer than a working session when no build folder
