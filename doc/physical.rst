@@ -598,7 +598,24 @@ endpoints, pins over a limit and router violations together than the round
 before, and it takes no more than 2 ps from a worst setup or hold slack; the Vt round is kept when it leaves
 fewer misses, or as many with less negative slack. The stage ends after a
 round that leaves no miss, a round that is not kept, or its last round (``ECO_ROUNDS``, 3
-by default). It writes the kept round's database as ``eco.odb``,
+by default).
+
+**Violation sessions.** When at most 20 router violations stand after the
+rounds and they name signal nets, those nets lose their wires, get global
+routes alone and are routed again, every other net keeping its wires and
+no clock or supply net touched (``flow/eco_violations.tcl``). Where the
+router then leaves violations on other nets, the next session starts again
+from the same database with those nets added, up to three sessions. A
+session is kept when it leaves fewer violations, no more shorts and no more
+misses, within 2 ps of every worst slack, and the first kept session ends
+the sessions. In run 37 the first session routed 2 nets and left 3
+violations, 2 of them shorts with two nets beside them, and the second
+routed those 4 and left 1, an M3 spacing marker between VSS and
+``u_slice3.valid_clear[32]`` at a kept supply stack, where the net's load,
+the input pin of a tag array inverter, lies beside the stack; rerouting
+cannot clear that one.
+
+The stage writes the kept round's database as ``eco.odb``,
 ``eco.def`` and ``eco.v``, which the GDS, the hand-off views, sign-off and
 the project's checks read, and traces the scan chains again.
 

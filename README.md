@@ -109,8 +109,8 @@ parasitics; sign-off figures are `signoff run`'s.
 | Hold, `func` and `shift`, sign-off, routed, SS / TT / FF | >= 0 | +4.5 / +4.8 / +0.3 ps | 37 |
 | Setup, `shift` (scan_clk, 10 ns), SS | >= 0 | +6.561 ns | 37 |
 | Clock pin slew at TT (sign-off) | <= 60 ps | 41.2 ps | 37 |
-| Port registers about the mean arrival (sign-off), every corner | within 47.2 ps | 21.1 / 22.8 / 28.7 ps at SS / TT / FF | 37 |
-| Liberty slew and capacitance limits (sign-off), every corner | 0 pins over | 0 at every corner (worst slew 319.5 ps at SS, worst capacitance 19.3 fF of 23.04) | 37 |
+| Port registers about the mean arrival (sign-off), every corner | within 47.15 ps | 21.1 / 22.8 / 28.7 ps at SS / TT / FF | 37 |
+| Liberty slew and capacitance limits (sign-off), every corner | 0 pins over | 0 at every corner (worst slew 319.5 ps at SS, worst capacitance 19.3 fF of 23.04 fF) | 37 |
 | LVS (traced metal to cell pins) | clean | clean (metal traced to cell pins; the kit has no LVS deck) | 37 |
 | DRC (the flow's KLayout deck) | clean | 0 judged markers; the deck ran on 63 of the die's 315 windows, and 36,071 markers in 14 rules that stock blocks break too are not judged | 37 |
 | Logic equivalence, synthesised to routed netlist | proved | proved (1,102 outputs, 13,416 registers, 1,112 macro inputs; `scan_enable` = 0) | 37 |
@@ -119,6 +119,7 @@ parasitics; sign-off figures are `signoff run`'s.
 | Static IR drop, VDD and VSS | <= 3% per rail | 1.77%, 1.86% | 37 |
 | B0 outline | A0's core width, north edge 27 rows lower | 204.066 x 128.790 um core, 208.386 x 133.110 um die | 38 |
 | B0 skew over registers, end of the global-route stage, SS and FF | 40 ps | 69.1 ps, 45.4 ps on a stand-in for A0 (missed) | 38 |
+| B0 skew over registers after global routing, before repair, SS and FF | 40 ps | 106.4 ps, 72.0 ps from A0's final netlist (missed; 69.1, 48.9 ps on the stand-in) | 39 |
 
 ## Sign-off
 
@@ -137,7 +138,7 @@ setup, slew, hold and useful skew by swaps between LVT, RVT and SLVT on
 extracted parasitics), and one routed round that buffered the four read
 data nets over the slew limit. Its first violation session rerouted 2 nets
 and left 3 markers, 2 of them shorts, and was not kept; the second rerouted
-4 and left 1, and was kept (doc/physical.rst, ECO). Run 37's ECO took
+4 and left 1, and was kept (doc/physical.rst, ECO, Violation sessions). Run 37's ECO took
 about 85 minutes, of which the two violation sessions took 38; the route
 stage took about 90 minutes at 12 threads, and `signoff run` about 28 at 8.
 
