@@ -142,6 +142,10 @@ and left 3 markers, 2 of them shorts, and was not kept; the second rerouted
 about 85 minutes, of which the two violation sessions took 38; the route
 stage took about 90 minutes at 12 threads, and `signoff run` about 28 at 8.
 
+The committed A0 views (views/a0) are run 37's (`make views-a0`); the
+ones committed before differed only in a few Liberty arc values, within
+the `rebuilt` check's 1%, which passed on them.
+
 The project's own checks (`make checks`, `make check-floorplan`) on run
 37: four-state 0 unknown outputs, SLVT 25.1% synthesised and 23.0% placed,
 scan shift 8 of 8 chains and 13,416 flops in order, floorplan targets met
