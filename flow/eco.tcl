@@ -175,43 +175,72 @@ for {set round 1} {$round <= $rounds && [eco_misses $figures]} {incr round} {
 # leaves violations on other nets, the next starts again from the same
 # database with those nets added, up to three sessions. A session is kept
 # on fewer violations, no more shorts and no more misses, within 2 ps of
-# every worst slack.
-set standing [eco_violations $best_drc]
-set names [eco_signal_nets $best_drc]
-if {$standing > 0 && $standing <= 20 && [llength $names]} {
+# every worst slack. stem names the sessions' databases, reports and
+# parasitics; args are further settings of eco_violations.tcl.
+proc eco_violation_sessions {stem args} {
+  global best best_round best_drc figures
+  set standing [eco_violations $best_drc]
+  set names [eco_signal_nets $best_drc]
+  if {!($standing > 0 && $standing <= 20 && [llength $names])} {
+    return
+  }
   set input $best
+  set input_drc $best_drc
   for {set session 1} {$session <= 3} {incr session} {
-    set report $::env(REPORTS_DIR)/eco_nets_${session}_drc.rpt
+    set report $::env(REPORTS_DIR)/eco_${stem}_${session}_drc.rpt
     set start [clock seconds]
-    if {[catch {eco_script eco_violations.tcl ECO_INPUT $input ECO_OUTPUT eco_nets_$session.odb \
-          ECO_NETS $names ECO_REPORT [file tail $report]} message]} {
-      puts "eco: violation session $session stopped ([lindex [split $message \n] 0]), round $best_round is kept"
+    if {[catch {eco_script eco_violations.tcl ECO_INPUT $input ECO_OUTPUT eco_${stem}_$session.odb \
+          ECO_NETS $names ECO_REPORT [file tail $report] {*}[string map [list @DRC@ $input_drc] $args]} message]} {
+      puts "eco: $stem session $session stopped ([lindex [split $message \n] 0]), round $best_round is kept"
       break
     }
     set left [eco_violations $report]
-    puts "eco: violation session $session routed [llength $names] nets and left $left violations and [eco_shorts $report] shorts against $standing and [eco_shorts $best_drc], [expr {([clock seconds] - $start + 30) / 60}] min"
+    puts "eco: $stem session $session routed [llength $names] nets and left $left violations and [eco_shorts $report] shorts against $standing and [eco_shorts $best_drc], [expr {([clock seconds] - $start + 30) / 60}] min"
     if {$left < $standing && [eco_shorts $report] <= [eco_shorts $best_drc]} {
       set previous $figures
-      eco_session measure eco_nets_$session.odb nets
+      eco_session measure eco_${stem}_$session.odb $stem
       source $::env(FLOW_BUILD)/eco_figures.tcl
       if {[eco_misses $figures] > [eco_misses $previous] || [eco_loss $previous $figures] > 2.0} {
-        puts [format "eco: violation session %d leaves %d misses against %d and takes up to %.1f ps of a worst slack, round %s is kept" \
-          $session [eco_misses $figures] [eco_misses $previous] [eco_loss $previous $figures] $best_round]
+        puts [format "eco: %s session %d leaves %d misses against %d and takes up to %.1f ps of a worst slack, round %s is kept" \
+          $stem $session [eco_misses $figures] [eco_misses $previous] [eco_loss $previous $figures] $best_round]
         set figures $previous
       } else {
-        set best eco_nets_$session.odb
-        set best_round nets
+        set best eco_${stem}_$session.odb
+        set best_round $stem
         set best_drc $report
       }
       break
     }
     set more [lmap name [eco_signal_nets $report] {expr {$name in $names ? [continue] : $name}}]
     if {![llength $more]} {
-      puts "eco: violation session $session named no other net, round $best_round is kept"
+      puts "eco: $stem session $session named no other net, round $best_round is kept"
       break
     }
     lappend names {*}$more
   }
+}
+eco_violation_sessions nets
+
+# A spacing violation between a supply net and a signal net that stands at
+# a kept supply via stack (flow/eco_supply.tcl) gets sessions of the same
+# kind, in which a routing obstruction over the marker keeps the router's
+# wires off the stack's pad (flow/eco_violations.tcl, ECO_KEEPOUT_DRC).
+proc eco_supply_signal {report} {
+  set file [open $report]
+  set count 0
+  set sources {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    if {[regexp {on Layer (M2|M3|M4)$} [string trim $line]] && [regexp {net:(VDD|VSS)\y} $sources] &&
+        [regexp {net:(?!VDD\y|VSS\y)\S+} $sources]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+if {[eco_supply_signal $best_drc]} {
+  eco_violation_sessions keepout ECO_KEEPOUT_DRC @DRC@
 }
 puts "eco: round $best_round is the result"
 
