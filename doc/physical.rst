@@ -613,7 +613,27 @@ violations, 2 of them shorts with two nets beside them, and the second
 routed those 4 and left 1, an M3 spacing marker between VSS and
 ``u_slice3.valid_clear[32]`` at a kept supply stack, where the net's load,
 the input pin of a tag array inverter, lies beside the stack; rerouting
-cannot clear that one.
+alone did not clear that one.
+
+**Keep-out sessions.** A spacing violation between a supply net and a
+signal net on M2 to M4 that stands after the violation sessions lies at a
+supply via stack that the supply step keeps, since its rail has no other.
+Such a violation gets sessions of the same kind, in which a routing
+obstruction over the marker, the gap between the stack's pad and the wire,
+keeps the router's wires off the pad while the named nets are routed again
+(``ECO_KEEPOUT_DRC`` in ``flow/eco_violations.tcl``); the obstruction is
+removed before the database is written, so neither the DEF nor the GDS
+holds it. The router keeps its spacing to an obstruction, but leaves a wire
+on the track beside a supply pad too close. Trials on run 37's database
+at 12 threads: the marker's obstruction with ``u_slice3.valid_clear[32]``
+alone left a short with ``u_slice3.result_line[21]`` on M3; with that net
+added the second session left no violation. Two other trials failed: an
+obstruction one track pitch wider than the pad on both sides put the
+wires already beside the pad into violations, and moving the inverter to
+the nearest free sites, 0.86 um east and one row down, brought its output
+net onto the same track and into a short with a neighbouring pin. The
+second session's database passed sign-off's routing check (``signoff run
+--only routing`` on the trial's database).
 
 The stage writes the kept round's database as ``eco.odb``,
 ``eco.def`` and ``eco.v``, which the GDS, the hand-off views, sign-off and
