@@ -747,6 +747,21 @@ pin swaps, gate cloning and buffer removal, and hold on the scan links is
 mended with ``BUFx2`` chains as in A0. Global routing, detailed routing and the
 hold ECO are A0's stages, run on B0's databases.
 
+The global-route stage (``global_route_b0.tcl``) balances the tree once more
+on the first global routes, ahead of its first repair: the same balance
+(``clock_balance_b0.tcl``), one pass at a time inside an incremental global
+route, with arrivals measured on global-route parasitics and buffers
+inserted on placement parasitics, as the scan link hold repair does. In run
+39 the tree stage left 43.0 / 44.2 ps of skew on placement parasitics and
+the first global routes made it 106.4 / 72.0 ps; 144 registers under six
+tag and fill queue entry gates in the north band came 20 to 80 ps later
+than on the placement estimate, and 297 ungated registers of the refill
+data and the return crossbar 13 to 33 ps later (run 41). In run 41's trial of this
+step on run 39's tree-stage database, three gate passes and two leaf
+passes added 410 buffers and took the skew to 79.2 / 62.6 ps, with the
+mean 19 ps later; the latest registers, under gates and macros behind A0's
+delay chains, which the balance does not move, stayed where they were.
+
 ==============  ======================================  ====================
 Target          Scripts                                 Database
 ==============  ======================================  ====================
@@ -755,10 +770,13 @@ b0-pdn          ``pdn.tcl``                             ``pdn.odb``
 b0-global       ``global_b0.tcl``                       ``global.odb``
 b0-place        ``place_b0.tcl``                        ``placed.odb``
 b0-cts          ``clock_b0.tcl``,                       ``cts.odb``,
-                ``clock_balance.tcl``,                  ``scan_chains.txt``
+                ``clock_balance_b0.tcl``,               ``scan_chains.txt``
+                ``clock_balance.tcl``,
                 ``scan_hold.tcl``, ``scan_trace.tcl``,
                 ``scan_order.tcl``
-b0-groute       ``global_route.tcl``                    ``groute.odb``
+b0-groute       ``global_route_b0.tcl``,                ``groute.odb``
+                ``global_route.tcl``,
+                ``clock_balance_b0.tcl``
 b0-route        ``route.tcl``                           ``final.odb``
 b0-eco          ``eco.tcl``                             ``eco.odb``
 b0-gds          ORFS's KLayout merge                    ``eco.gds``

@@ -34,9 +34,9 @@ $(B0_OUT)/global.stamp: $(B0_OUT)/pdn.stamp $(FLOW_ROOT)/flow/global_b0.tcl FORC
 	$(call b0_hash,$(B0_FROM_OUT)/eco.odb)
 $(B0_OUT)/place.stamp: $(B0_OUT)/global.stamp $(addprefix $(FLOW_ROOT)/flow/,place_b0.tcl corners.tcl constraints.tcl clock_report.tcl) $(FLOW_SDC) FORCE
 	$(call b0_hash)
-$(B0_OUT)/cts.stamp: $(B0_OUT)/place.stamp $(addprefix $(FLOW_ROOT)/flow/,clock_b0.tcl clock_balance.tcl corners.tcl constraints.tcl clock_report.tcl scan_hold.tcl scan_trace.tcl scan_order.tcl) FORCE
+$(B0_OUT)/cts.stamp: $(B0_OUT)/place.stamp $(addprefix $(FLOW_ROOT)/flow/,clock_b0.tcl clock_balance.tcl clock_balance_b0.tcl corners.tcl constraints.tcl clock_report.tcl scan_hold.tcl scan_trace.tcl scan_order.tcl) FORCE
 	$(call b0_hash,$(B0_FROM_OUT)/scan_chains.txt)
-$(B0_OUT)/groute.stamp: $(B0_OUT)/cts.stamp $(addprefix $(FLOW_ROOT)/flow/,global_route_b0.tcl global_route.tcl scan_hold.tcl) FORCE
+$(B0_OUT)/groute.stamp: $(B0_OUT)/cts.stamp $(addprefix $(FLOW_ROOT)/flow/,global_route_b0.tcl global_route.tcl scan_hold.tcl clock_balance.tcl clock_balance_b0.tcl) FORCE
 	$(call b0_hash)
 $(B0_OUT)/route.stamp: $(B0_OUT)/groute.stamp $(addprefix $(FLOW_ROOT)/flow/,route.tcl write_layout.tcl scan_trace.tcl) FORCE
 	$(call b0_hash)

@@ -18,38 +18,13 @@ report_clock_skew -setup
 report_clock_skew -hold
 clock_report core_clk
 
-# Balance again (flow/clock_balance.tcl): the north band's registers moved
-# with the lower edge, so their branches arrive otherwise than in A0. Delay
-# chains are buffering, and a gate or macro moves only to another net of the
-# same tree; a pin behind one of A0's delay chains is not moved, since the
-# chain would be left without a load. On A0's tree-stage database of run
-# 37 (run 38) this took B0's skew over registers from 42.2 / 43.5 ps to
-# 32.4 / 37.0 ps (SS / FF) at the end of this stage with 196 buffers, and it
-# was 69.1 / 45.4 ps at the end of the global-route stage. New chains are
-# numbered on from A0's highest.
-source [file join [file dirname [info script]] clock_balance.tcl]
-set clock_balance::count 0
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_delay_(\d+)$} [$inst getName] -> number]} {
-    set clock_balance::count [expr {max($clock_balance::count, $number + 1)}]
-  }
-}
-rename clock_balance::connect clock_balance::connect_a0
-proc clock_balance::connect {iterm net} {
-  set driver {}
-  if {[$iterm getNet] ne "NULL"} {
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [[$other getInst] getName]
-      }
-    }
-  }
-  if {[string match clock_delay_* $driver]} {
-    puts "clock balance: [clock_balance::pin_name $iterm] stays behind $driver"
-    return
-  }
-  clock_balance::connect_a0 $iterm $net
-}
+# Balance again (flow/clock_balance_b0.tcl): the north band's registers
+# moved with the lower edge, so their branches arrive otherwise than in A0.
+# On A0's tree-stage database of run 37 (run 38) this took B0's skew over
+# registers from 42.2 / 43.5 ps to 32.4 / 37.0 ps (SS / FF) at the end of
+# this stage with 196 buffers, and it was 69.1 / 45.4 ps at the end of the
+# global-route stage.
+source [file join [file dirname [info script]] clock_balance_b0.tcl]
 set clock_net [[$block findBTerm clk] getNet]
 set target [clock_balance::run core_clk $clock_net gates 4]
 clock_balance::run core_clk $clock_net leaves 3 $target

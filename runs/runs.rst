@@ -71,9 +71,10 @@ of the ECO's violation sessions from a clean clone, with the same figures.
 Run 38 is B0's stages
 through global routing with the tree balanced again, on a stand-in for A0's
 final layout (run 37's tree-stage database), with the figures of the end of
-its global-route stage. Run 39 is B0 from run 37's final A0, stopped in
-its global-route stage's repair, with the figures after its global route
-before repair.
+its global-route stage. Run 39 is B0 from run 37's final A0 through its
+global-route stage, with the figures of the end of that stage. Run 41 is
+a trial of B0's balance on global-route parasitics on run 39's tree-stage
+database, with the figures after that balance, before the stage's repairs.
 
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC     Area um2  Record
@@ -115,7 +116,8 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 36     c97ea3d        sign-off (ECO)       +5.1    0        +0.3    0         6       9,399     r36_signoff_clean.rst
 37     c97ea3d        sign-off (ECO)       +5.1    0        +0.3    0         1       9,399     r37_signoff_violation_session.rst
 38     c97ea3d        B0 global route      -15.7   -53.6    +5.8    0         --      --        r38_b0_tree_balance.rst
-39     c97ea3d        B0 groute (stopped)  -259.2  --       -53.7   0         --      --        r39_b0_from_run37.rst
+39     c97ea3d        B0 global route      -113.6  -5686.8  +0.5    0         --      --        r39_b0_from_run37.rst
+41     c97ea3d        B0 global route      -245.2  --       -37.0   --        --      --        r41_b0_balance_on_routes.rst
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 
 Runs of the function checks:
