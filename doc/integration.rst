@@ -28,16 +28,17 @@ arrival lies nearest that mean. Every ``set_input_delay`` and
 budgets in the tables below therefore count from the edge at the registers,
 which is later than the edge at ``clk`` by the block's insertion delay.
 
-The mean arrival at the registers, measured by ``make skew`` on run 37's
+The mean arrival at the registers, measured by ``make skew`` on run 40's
 A0 with its hand-off parasitics, is 634.8 ps at the slow corner and
 371.6 ps at the fast corner, and sign-off's port register check put it at
-466.8 ps at TT (run 29: 634.7, 371.6 and 466.8 ps; run 27, before the
+466.8 ps at TT (the same in run 37; run 29: 634.7, 371.6 and 466.8 ps; run 27, before the
 ECO's Vt balance of the tree: 631.9, 370.8 and 465.3 ps). B0 keeps A0's
 clock tree, balanced again on its own placement with added delay chains,
 and is routed again, and its figures will come from ``make skew`` with
 ``SKEW_DB`` and ``SKEW_SPEF`` set to B0's files. B0 has not been built from
 a final A0 database to its end yet: run 30 routed it from run 27's A0 as a
-trial, and run 39 took it from run 37's A0 through global routing.
+trial, run 39 took it from run 37's A0 through global routing, and run 41
+tried a balance of its tree on those global routes.
 
 The chip's clock tree must treat ``clk`` as a sink with this insertion delay,
 so that the block's registers and the chip's registers see the same edge.
@@ -152,8 +153,8 @@ the same points as A0's.
 
 The static drop of the block's own grid, from the feed points at the power of
 the TT workload with 4 mW for each data macro, is held to 3% of the supply
-on each rail. In run 37 it was 1.77% on VDD and 1.86% on VSS for A0
-(1.77% and 1.85% in runs 27 and 29). B0's
+on each rail. In run 40 it was 1.77% on VDD and 1.86% on VSS for A0
+(the same in run 37; 1.77% and 1.85% in runs 27 and 29). B0's
 drop has not been computed yet. The feed points
 are ideal sources in this figure. The drop of the chip's grid from its supply
 to the feed points comes on top of it and is the chip's to budget.
@@ -261,10 +262,13 @@ just built, Liberty figures within 1%.
 Open items
 ----------
 
-- Neither revision has passed sign-off yet. A0 is SIGNOFF OPEN on one
-  router violation (run 37). B0 was routed once as a trial (run 30) and
-  stopped far from clean, and run 39 built it from run 37's A0 through
-  global routing; every figure of B0 that comes from a run is still open.
+- A0 is at SIGNOFF PASS (run 40), with the project's skew target (40 ps
+  over registers and macro clock pins) missed at 47.2 ps at the slow
+  corner and listed. B0 has not passed sign-off: it was routed once as a
+  trial (run 30) and stopped far from clean, and run 39 built it from run
+  37's A0 through global routing, with 109.7 / 73.4 ps of skew and -113.6
+  ps of setup at that stage's end; every figure of B0 that comes from a
+  run is still open.
 - There is no typical-corner Liberty model, although sign-off times the
   block at SS, TT and FF.
 - The memory's layout is missing from every GDS (Layout, above).

@@ -759,8 +759,10 @@ than on the placement estimate, and 297 ungated registers of the refill
 data and the return crossbar 13 to 33 ps later (run 41). In run 41's trial of this
 step on run 39's tree-stage database, three gate passes and two leaf
 passes added 410 buffers and took the skew to 79.2 / 62.6 ps, with the
-mean 19 ps later; the latest registers, under gates and macros behind A0's
-delay chains, which the balance does not move, stayed where they were.
+mean 19 ps later; its latest branch stayed about 62 ps after the target,
+among clock pins behind delay chains, which the balance does not move. At
+the end of that stage the skew was 82.2 / 63.8 ps and setup -24.9 ps,
+against 109.7 / 73.4 ps and -113.6 ps in run 39.
 
 ==============  ======================================  ====================
 Target          Scripts                                 Database

@@ -10,10 +10,13 @@ proc repair_timing {args} {
 # The tree is balanced again on the first global routes, ahead of the
 # stage's first repair. In run 39 the tree stage left 43.0 / 44.2 ps of
 # skew (SS / FF) on placement parasitics, and the global routes made it
-# 106.4 / 72.0 ps: the clock nets of six tag and queue entry gates in the
-# north band, each 20 um or more across, went round congestion in short
-# M4 and M5 steps, and their registers came 20 to 80 ps later than on the
-# placement estimate, the fill unit's refill data registers 33 ps later.
+# 106.4 / 72.0 ps: the registers of six tag and queue entry gates in the
+# north band came 20 to 80 ps later than on the placement estimate, two of
+# them behind clock nets 21 um across that the global router took round
+# congestion in short M4 and M5 steps, and the fill unit's refill data
+# registers 33 ps later (run 41). In run 41's trial this step took the
+# skew to 79.2 / 62.6 ps, and the stage ended at 82.2 / 63.8 ps with
+# setup -24.9 ps (run 39: 109.7 / 73.4 ps and -113.6 ps).
 # The balance of the tree stage (flow/clock_balance_b0.tcl) then runs on
 # global-route parasitics, one pass at a time, each inside an incremental
 # global route, so that the next pass measures the routes of the chains and

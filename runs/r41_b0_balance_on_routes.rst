@@ -6,6 +6,8 @@ run 39's tree stage to 106.4 / 72.0 ps on its first global routes, and
 tries a fix: the tree stage's branch balance run once more in the
 global-route stage, on global-route parasitics. Both parts ran on run 39's
 databases, beside run 40, at 3 threads; neither is a ``make`` target's run.
+The trial ran the whole global-route stage of the scripts committed as
+``dc1be0b`` on run 39's tree-stage database.
 
 Cause
 -----
@@ -49,8 +51,10 @@ driver. The first of them spans 21 um (x 119.1 to 140.2 um) with leaf
 buffers at both ends, and its global route climbs through M4 and M5 in
 short steps round the north band's congestion. Every other clock net grew
 by 5 ps or less. The other four gates' delay therefore grew above their
-clock pins, on the nets of A0's delay chains ahead of them, which are
-signal nets in the database and were not in this comparison.
+clock pins, presumably on the nets of the delay chains ahead of them (the
+tree stage's balance of A0 and of B0 put such chains ahead of clock
+gates), which are signal nets in the database and were not in this
+comparison.
 
 A second finding: the worst setup path of run 39's stage end (-113.6 ps)
 is the input ``l2_fill_valid``, whose input delay counts from the clock
@@ -89,22 +93,31 @@ Mean, SS / FF, after the balance            656.4 / 382.9 ps        675.6 / 393.
 Latest register, SS                         739.7 ps                740.5 ps
 Port registers from the mean, SS            -20.7 to +83.3 ps       -13.1 to +64.9 ps
 Setup / hold after the balance              -259.2 / -53.7 ps       -245.2 / -37.0 ps
+Setup (TNS) / hold, end of the stage        -113.6 (-5,686.8) /     -24.9 (-486.2) /
+                                            +0.5 ps                 +6.3 ps
+Skew, SS / FF, end of the stage             109.7 / 73.4 ps         82.2 / 63.8 ps
+Port registers from the mean, SS, end       -20.5 to +86.2 ps       -13.6 to +67.4 ps
+Macros from the mean, SS, end               -9.3 to +16.5 ps        -11.9 to +24.3 ps
 ==========================================  ======================  ======================
 
 The balance raised the early branches to the target, but the latest
-registers did not move: the gates of slice 2's north sets 7 and 10, slice
-1's north set 13, the refill data gate and five macros sit behind delay
-chains of A0's ECO, which the balance does not move (a move would leave
-the chain without a load), and the passes reported the same nine moves
-that then stayed. The next step is to move such a branch with its chain,
-by connecting the chain's first buffer to an earlier net, and to shorten
-the chain nets that legalisation stretched in the lower north band.
+branch stayed about 62 ps after it. The balance does not move a clock pin
+that sits behind a delay chain (the chain would be left without a load):
+in the first pass that held the refill data gate, behind a chain of A0's
+tree stage, and slice 2's north set 10 way 0, behind a chain that B0's
+tree stage had added; in the later passes it also held gates and macros
+behind the chains that the first pass had added, and the passes reported
+the same nine moves, which then stayed. Which branch was the latest was
+not read. The next step is to move such a branch with its chain, by
+connecting the chain's first buffer to an earlier net, and to shorten the
+chain nets that legalisation stretched in the lower north band.
 
 What was not checked
 --------------------
 
-- The trial's stage end (after its repairs) is not in this record; its
-  figures were not read before this record was written.
+- The trial's stage end was read in its log's summary lines only (the
+  table's last rows); its worst paths and its congestion after repair
+  were not read.
 - The delay chain nets ahead of the late gates were not measured; their
   part in the lateness is inferred from the clock nets that did not grow.
 - The reference register's choice was not changed in either revision.

@@ -72,9 +72,12 @@ Run 38 is B0's stages
 through global routing with the tree balanced again, on a stand-in for A0's
 final layout (run 37's tree-stage database), with the figures of the end of
 its global-route stage. Run 39 is B0 from run 37's final A0 through its
-global-route stage, with the figures of the end of that stage. Run 41 is
+global-route stage, with the figures of the end of that stage. Run 40 is
+``make signoff`` of the ECO's keep-out sessions in run 37's clone and build
+folder, whose stages through the route it reused, with the same figures as
+run 37 but for the router's count. Run 41 is
 a trial of B0's balance on global-route parasitics on run 39's tree-stage
-database, with the figures after that balance, before the stage's repairs.
+database, with the figures of the end of its global-route stage.
 
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC     Area um2  Record
@@ -117,7 +120,8 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 37     c97ea3d        sign-off (ECO)       +5.1    0        +0.3    0         1       9,399     r37_signoff_violation_session.rst
 38     c97ea3d        B0 global route      -15.7   -53.6    +5.8    0         --      --        r38_b0_tree_balance.rst
 39     c97ea3d        B0 global route      -113.6  -5686.8  +0.5    0         --      --        r39_b0_from_run37.rst
-41     c97ea3d        B0 global route      -245.2  --       -37.0   --        --      --        r41_b0_balance_on_routes.rst
+40     c97ea3d        sign-off (ECO)       +5.1    0        +0.3    0         0       9,399     r40_signoff_keepout.rst
+41     c97ea3d        B0 global route      -24.9   -486.2   +6.3    0         --      --        r41_b0_balance_on_routes.rst
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 
 Runs of the function checks:
