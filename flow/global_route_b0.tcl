@@ -55,17 +55,163 @@ proc b0_balance_on_routes {} {
     for {set pass 0} {$pass < $passes} {incr pass} {
       set count $clock_balance::count
       set moved [b0_connections]
+      set edits $::b0_chain_edits
+      if {$level eq "gates"} {
+        global_route -start_incremental
+        set target [b0_shorten_chains core_clk $clock_net $target]
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_chains_$pass.rpt
+      }
       global_route -start_incremental
       set target [clock_balance::run core_clk $clock_net $level 1 $target]
       detailed_placement
       global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_${level}_$pass.rpt
-      if {$clock_balance::count == $count && [b0_connections] eq $moved} break
+      if {$clock_balance::count == $count && [b0_connections] eq $moved && $::b0_chain_edits == $edits} break
     }
   }
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
   clock_report core_clk
+}
+
+# A branch behind one of A0's delay chains that comes late on the global
+# routes is not moved (flow/clock_balance_b0.tcl), since the chain would be
+# left without a load. Its chain is shortened instead: buffers are removed
+# from the chain's head, as many as take out no more delay than the branch
+# is late by, by the arrivals along the chain on the global routes; the last
+# buffer, which drives the pins, stays. Where the whole chain is not enough,
+# the remaining head moves to an earlier tree net within reach, chosen by the
+# arrival at its input. In run 41 the latest branch, 62 ps late, was the fill
+# unit's refill data gate behind such a chain. Branches are the gate level's
+# (gates, macros and the nets of ungated registers), and the target is the
+# balance's own, which the passes after this step keep.
+set ::b0_chain_edits 0
+proc b0_shorten_chains {clock clock_net target} {
+  set arrivals [clock_balance::register_arrivals $clock]
+  set branches [clock_balance::branches $clock_net gates]
+  set positions {}
+  foreach branch $branches {
+    lassign $branch iterms names
+    if {[llength $names]} {
+      lappend positions [tcl::mathfunc::max {*}[lmap name $names {dict get $arrivals $name}]]
+    } else {
+      lappend positions {}
+    }
+  }
+  if {![llength $target]} {
+    set registered [lsort -real [lsearch -all -inline -not -exact $positions {}]]
+    set target [lindex $registered [expr {int(0.98 * ([llength $registered] - 1))}]]
+  }
+
+  # arrivals along the chains on the global routes, then the edits on
+  # placement parasitics as in the passes
+  estimate_parasitics -global_routing
+  set edits {}
+  set heads {}
+  foreach branch $branches position $positions {
+    lassign $branch iterms names
+    if {![llength $names]} {
+      set position [clock_balance::pin_arrival [clock_balance::pin_name [lindex $iterms 0]]]
+      if {![llength $position]} continue
+    }
+    set late [expr {$position - $target}]
+    if {$late < 10e-12} continue
+    set chain [b0_chain [[lindex $iterms 0] getNet]]
+    if {![llength $chain] || [dict exists $heads [[lindex $chain 0] getName]]} continue
+    dict set heads [[lindex $chain 0] getName] 1
+    set head_in [clock_balance::pin_arrival [[lindex $chain 0] getName]/A]
+    if {![llength $head_in]} continue
+    # drop the first n buffers: the delay from the head's input to the
+    # output of buffer n-1
+    set drop 0
+    set saved 0.0
+    for {set n 1} {$n < [llength $chain]} {incr n} {
+      set out [clock_balance::pin_arrival [[lindex $chain [expr {$n - 1}]] getName]/Y]
+      if {![llength $out] || $out - $head_in > $late + 3e-12} break
+      set drop $n
+      set saved [expr {$out - $head_in}]
+    }
+    lappend edits [list [lrange $chain 0 [expr {$drop - 1}]] [lindex $chain $drop] \
+      [expr {$late - $saved}] [expr {$head_in - ($late - $saved)}] $late [llength $chain]]
+  }
+  # no move onto a net that goes with a removed buffer
+  set dropped_names {}
+  foreach edit $edits {
+    foreach buffer [lindex $edit 0] {
+      dict set dropped_names [$buffer getName] 1
+    }
+  }
+  set candidates {}
+  foreach candidate [clock_balance::candidates $clock_net] {
+    if {![dict exists $dropped_names [[lindex $candidate 1] getName]]} {
+      lappend candidates $candidate
+    }
+  }
+  estimate_parasitics -placement
+  set removed 0
+  set moved 0
+  foreach edit $edits {
+    lassign $edit dropped head left latest late length
+    foreach buffer $dropped {
+      b0_remove_buffer $buffer
+      incr removed
+      incr ::b0_chain_edits
+    }
+    set note ""
+    if {$left > 10e-12} {
+      lassign [$head getLocation] x y
+      set reach [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+      set best [clock_balance::earlier_net $candidates $x $y $latest $reach]
+      if {[llength $best]} {
+        clock_balance::connect_a0 [$head findITerm A] [lindex $best 0]
+        incr moved
+        incr ::b0_chain_edits
+        set note ", head moved to [[lindex $best 0] getName]"
+      }
+    }
+    puts [format "clock balance: chain to %s, %.1f ps late, %d of %d buffers removed%s" \
+      [$head getName] [expr {$late * 1e12}] [llength $dropped] $length $note]
+  }
+  puts [format "clock balance: chains, target %.1f ps, %d late chains, %d buffers removed, %d heads moved" \
+    [expr {$target * 1e12}] [llength $edits] $removed $moved]
+  return $target
+}
+
+# the delay chain that drives a net, head first, or nothing where the net's
+# driver is not a chain buffer; every buffer but the last drives only the next
+proc b0_chain {net} {
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {![llength $driver] || ![string match clock_delay_* [$driver getName]]} break
+    if {[llength $chain] && [llength [clock_balance::loads $net]] != 1} break
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# a buffer out of a chain: its loads move to its input net
+proc b0_remove_buffer {buffer} {
+  set name [$buffer getName]
+  set in [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+  set out [get_nets -of_objects [get_pins $name/Y]]
+  set loads [get_pins -of_objects $out -filter "direction == input"]
+  foreach pin $loads {
+    disconnect_pin [get_full_name $out] $pin
+  }
+  disconnect_pin $in [get_pins $name/A]
+  delete_instance [get_cells $name]
+  delete_net $out
+  foreach pin $loads {
+    connect_pin $in $pin
+  }
 }
 
 # the clock pins of the gates and macros with their nets, to see whether a
