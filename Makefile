@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/cluster_icache.toml
 BUILD := build
 
-.PHONY: all bench mutants early ci signoff picture pictures pin-table pins-test clean
+.PHONY: all bench mutants early ci signoff signoff-b0 picture pictures pin-table pins-test clean
 
 all: place
 
@@ -24,15 +24,31 @@ early: place
 ci:
 	scripts/ci.sh
 
-# Every result from a clean checkout: the flow to GDS and the hand-off views,
-# the whole sign-off run, then the project's own checks on the routed design.
-# A failing part does not stop the others, and the target fails at the end.
+# Every result from a clean checkout: A0's flow to GDS and hand-off views,
+# its whole sign-off run and the project's own checks on its routed design,
+# then B0's the same way from A0's final database, with the pin comparison
+# and the power feed points of both. A failing part does not stop the
+# others, and the target fails at the end.
 signoff:
 	$(MAKE) --no-print-directory gds handoff
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k checks SKEW_SPEF=$(BUILD)/flow/handoff/cluster_icache.spef || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
+	exit $$status
+
+# B0 alone, from A0's final database in build/flow
+B0_CHECKS = CHECKS_PLACED=$(BUILD)/b0/placed.odb SCAN_DB=$(BUILD)/b0/eco.odb \
+	SCAN_CHAINS=$(BUILD)/b0/scan_chains.txt SKEW_DB=$(BUILD)/b0/eco.odb \
+	SKEW_SPEF=$(BUILD)/b0/handoff/cluster_icache.spef
+signoff-b0:
+	$(MAKE) --no-print-directory b0-gds handoff-b0
+	status=0; \
+	$(MAKE) --no-print-directory b0-signoff-run || status=1; \
+	$(MAKE) --no-print-directory b0-pins B0_PINS_ODB=$(B0_OUT)/eco.odb || status=1; \
+	$(MAKE) --no-print-directory -k slvt scan-shift skew $(B0_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-power-sources || status=1; \
 	exit $$status
 
 PICTURE_DB ?= $(BUILD)/flow/eco.odb

@@ -87,7 +87,8 @@ b0-gds: $(B0_OUT)/eco.gds
 
 # pins against A0's, then the placement, supply and constraint checks of the
 # flow report, and the north band's congestion on a global route
-b0-pins: $(B0_OUT)/pdn.odb
+B0_PINS_ODB ?= $(B0_OUT)/pdn.odb
+b0-pins: $(B0_PINS_ODB)
 	scripts/compare_pins.tcl $(B0_FROM_OUT)/eco.odb $<
 
 B0_REPORT_ODB ?= $(B0_OUT)/global.odb

@@ -77,15 +77,18 @@ proc b0_balance_on_routes {} {
 
 # A branch behind one of A0's delay chains that comes late on the global
 # routes is not moved (flow/clock_balance_b0.tcl), since the chain would be
-# left without a load. Its chain is shortened instead: buffers are removed
-# from the chain's head, as many as take out no more delay than the branch
-# is late by, by the arrivals along the chain on the global routes; the last
-# buffer, which drives the pins, stays. Where the whole chain is not enough,
-# the remaining head moves to an earlier tree net within reach, chosen by the
-# arrival at its input. In run 41 the latest branch, 62 ps late, was the fill
-# unit's refill data gate behind such a chain. Branches are the gate level's
-# (gates, macros and the nets of ungated registers), and the target is the
-# balance's own, which the passes after this step keep.
+# left without a load. Its chain is shortened instead, at the start of each
+# gate pass: buffers are removed from the chain's head, as many as leave the
+# branch nearest the target by the arrivals along the chain on the global
+# routes, and the last buffer, which drives the pins, stays. In run 41 the
+# latest branch, 62 ps late, was the fill unit's refill data gate behind
+# such a chain. A trial that also moved a chain's head to an earlier tree
+# net, where removing buffers was not enough, left 46.0 / 46.8 ps of skew
+# against 29.2 / 42.4 ps with one such step ahead of the passes (run 44),
+# and its latest gate branch after the last gate pass was 32.2 ps after the
+# target, against 13.8 ps. Branches are
+# the gate level's (gates, macros and the nets of ungated registers), and
+# the target is the balance's own, which the passes keep.
 set ::b0_chain_edits 0
 proc b0_shorten_chains {clock clock_net target} {
   set arrivals [clock_balance::register_arrivals $clock]
@@ -122,59 +125,34 @@ proc b0_shorten_chains {clock clock_net target} {
     dict set heads [[lindex $chain 0] getName] 1
     set head_in [clock_balance::pin_arrival [[lindex $chain 0] getName]/A]
     if {![llength $head_in]} continue
-    # drop the first n buffers: the delay from the head's input to the
-    # output of buffer n-1
+    # drop the first n buffers, as many as leave the branch nearest the
+    # target: the delay from the head's input to the output of buffer n-1
     set drop 0
-    set saved 0.0
+    set left $late
     for {set n 1} {$n < [llength $chain]} {incr n} {
       set out [clock_balance::pin_arrival [[lindex $chain [expr {$n - 1}]] getName]/Y]
-      if {![llength $out] || $out - $head_in > $late + 3e-12} break
-      set drop $n
-      set saved [expr {$out - $head_in}]
+      if {![llength $out]} break
+      if {abs($late - ($out - $head_in)) < abs($left)} {
+        set drop $n
+        set left [expr {$late - ($out - $head_in)}]
+      }
     }
-    lappend edits [list [lrange $chain 0 [expr {$drop - 1}]] [lindex $chain $drop] \
-      [expr {$late - $saved}] [expr {$head_in - ($late - $saved)}] $late [llength $chain]]
-  }
-  # no move onto a net that goes with a removed buffer
-  set dropped_names {}
-  foreach edit $edits {
-    foreach buffer [lindex $edit 0] {
-      dict set dropped_names [$buffer getName] 1
-    }
-  }
-  set candidates {}
-  foreach candidate [clock_balance::candidates $clock_net] {
-    if {![dict exists $dropped_names [[lindex $candidate 1] getName]]} {
-      lappend candidates $candidate
-    }
+    lappend edits [list [lrange $chain 0 [expr {$drop - 1}]] [lindex $chain $drop] $late $left [llength $chain]]
   }
   estimate_parasitics -placement
   set removed 0
-  set moved 0
   foreach edit $edits {
-    lassign $edit dropped head left latest late length
+    lassign $edit dropped head late left length
     foreach buffer $dropped {
       b0_remove_buffer $buffer
       incr removed
       incr ::b0_chain_edits
     }
-    set note ""
-    if {$left > 10e-12} {
-      lassign [$head getLocation] x y
-      set reach [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-      set best [clock_balance::earlier_net $candidates $x $y $latest $reach]
-      if {[llength $best]} {
-        clock_balance::connect_a0 [$head findITerm A] [lindex $best 0]
-        incr moved
-        incr ::b0_chain_edits
-        set note ", head moved to [[lindex $best 0] getName]"
-      }
-    }
-    puts [format "clock balance: chain to %s, %.1f ps late, %d of %d buffers removed%s" \
-      [$head getName] [expr {$late * 1e12}] [llength $dropped] $length $note]
+    puts [format "clock balance: chain to %s, %.1f ps late, %d of %d buffers removed, %+.1f ps left" \
+      [$head getName] [expr {$late * 1e12}] [llength $dropped] $length [expr {$left * 1e12}]]
   }
-  puts [format "clock balance: chains, target %.1f ps, %d late chains, %d buffers removed, %d heads moved" \
-    [expr {$target * 1e12}] [llength $edits] $removed $moved]
+  puts [format "clock balance: chains, target %.1f ps, %d late chains, %d buffers removed" \
+    [expr {$target * 1e12}] [llength $edits] $removed]
   return $target
 }
 
