@@ -764,6 +764,39 @@ among clock pins behind delay chains, which the balance does not move. At
 the end of that stage the skew was 82.2 / 63.8 ps and setup -24.9 ps,
 against 109.7 / 73.4 ps and -113.6 ps in run 39.
 
+Such a branch is now mended by shortening its chain
+(``b0_shorten_chains``): at the start of each gate pass, every gate-level
+branch (gate, macro, net of ungated registers) more than 10 ps after the
+target whose clock pins hang on a delay chain loses buffers from the
+chain's head, as many as leave it nearest the target by the arrivals along
+the chain on the global routes. The last buffer, which drives the pins,
+stays, and a removed buffer's loads move to its input net. Run 44 also
+moved a chain's head to an earlier tree net where removing buffers was not
+enough, and came out worse (46.0 / 46.8 ps after the balance); run 45
+removes buffers only. On run 42's tree-stage database (from run 40's A0)
+run 45's first step took the refill data gate's branch from 62.1 ps late
+to 6.2 ps by removing two of its chain's three buffers, and the three steps
+removed 8 buffers in all:
+
+==========================================  ======================  ======================
+Figure                                      Run 41                  Run 45
+==========================================  ======================  ======================
+Skew, SS / FF, after the balance            79.2 / 62.6 ps          28.5 / 41.3 ps
+Setup / hold, end of the stage              -24.9 / +6.3 ps         -13.6 / -0.2 ps
+Setup TNS, end of the stage                 -486.2 ps               -33.6 ps
+Skew, SS / FF, end of the stage             82.2 / 63.8 ps          30.5 / 41.8 ps
+Port registers from the mean, SS, end       -13.6 to +67.4 ps       -12.6 to +11.7 ps
+Global route overflow                       0                       0
+==========================================  ======================  ======================
+
+Run 45's worst setup path is the input ``l2_req_ready`` through the fill
+unit into slice 3's ``waiting`` register, counted from its reference
+register's late arrival; its worst hold path is refill data into a macro's
+write data, whose 50 ps hold the hold ECO mends on the routed database.
+The skew at FF stays over 40 ps: the earliest register at FF is 28.7 ps
+before the mean there, as in runs 39 and 41, while the earliest at SS is
+14.8 ps before it. Which registers these are was not read.
+
 ==============  ======================================  ====================
 Target          Scripts                                 Database
 ==============  ======================================  ====================

@@ -63,8 +63,13 @@ took the skew to 79.2 / 62.6 ps with 410 buffers, and the stage ended at
 82.2 / 63.8 ps with setup -24.9 ps and hold +6.3 ps (run 39: 109.7 / 73.4
 ps, -113.6 ps), but its latest branch stayed 62 ps after the balance's
 target, among clock pins behind delay chains, which the balance does not
-move. B0's route, ECO,
-views and sign-off, and the release, are open.
+move. Such chains are now shortened: at each gate pass, a late branch behind
+a delay chain loses buffers from the chain's head (runs 44 and 45,
+runs/r45_b0_chain_buffers.rst). Run 45 (`make b0-groute` of `42ad560` on
+run 42's tree-stage database, B0 from run 40's A0) came out of the balance
+at 28.5 / 41.3 ps and ended its global-route stage at 30.5 / 41.8 ps of
+skew over registers, setup -13.6 ps (TNS -33.6 ps), hold -0.2 ps and no
+overflow. B0's route, ECO, views and sign-off, and the release, are open.
 
 Closed: the specification, the interface specification and the design
 review table (doc/), the protocol model check (`make model`), the reference
@@ -133,6 +138,8 @@ parasitics; sign-off figures are `signoff run`'s.
 | B0 skew over registers after global routing, before repair, SS and FF | 40 ps | 106.4 ps, 72.0 ps from A0's final netlist (missed; 69.1, 48.9 ps on the stand-in) | 39 |
 | B0 skew over registers, end of the global-route stage, SS and FF | 40 ps | 109.7 ps, 73.4 ps from A0's final netlist, with setup -113.6 ps (missed) | 39 |
 | B0 skew over registers after a balance on the first global routes (trial), SS and FF | 40 ps | 79.2 ps, 62.6 ps with 410 buffers; 82.2 ps, 63.8 ps at the stage's end, setup -24.9 ps (missed) | 41 |
+| B0 skew over registers after the balance with late delay chains shortened, SS and FF | 40 ps | 28.5 ps, 41.3 ps (FF missed) | 45 |
+| B0 setup and hold at the end of the global-route stage, flow SDC | >= 0 | -13.6 ps (TNS -33.6 ps), -0.2 ps; skew 30.5 ps, 41.8 ps; overflow 0 | 45 |
 
 ## Sign-off
 
@@ -201,16 +208,22 @@ By class, with the run that gave each figure:
   refill data and return crossbar registers. Its balance on the first
   global routes reached 79.2 / 62.6 ps after the balance and 82.2 / 63.8
   ps with setup -24.9 ps at the stage's end; clock pins behind delay
-  chains are not moved by the balance, and moving such a branch with its
-  chain is the next step. The worst setup path of
+  chains are not moved by the balance. With such chains shortened by
+  buffers (run 45) the stage ended at 30.5 / 41.8 ps, setup -13.6 ps and
+  hold -0.2 ps with no overflow, which is where B0's detailed routing is to
+  start; moving a chain's head to an earlier net as well made the skew
+  worse (run 44). The skew at FF stays over 40 ps, and its earliest
+  registers were not named. The worst setup path of
   both revisions' global-route stages is an input whose reference register
   the constraints choose before any parasitics are estimated (B0: 52 ps
   after the mean on the global routes), which sign-off chooses on the final
-  parasitics; it was not changed. No B0 route has run since run 30.
-- Time: a `make signoff` of A0 takes about 4.75 hours from a clean
-  checkout, and B0 starts from A0's final database, so A0 and B0 from one
-  clean checkout take longer than a working session when no build folder
-  survives.
+  parasitics; it was not changed (run 45: the reference register's late
+  arrival at 727.6 ps, against a mean of 674.9 ps). No B0 route has run
+  since run 30.
+- Time: the A0 part of `make signoff` takes about 5.5 hours from a clean
+  checkout, and B0 starts from A0's final database, so `make signoff`,
+  which now builds and signs off both, takes longer than a working session
+  when no build folder survives.
 - Hold at FF is +0.3 ps at sign-off (runs 29 to 40): the Vt round's hold
   step did not reach its 5 ps margin on that path, which was not traced.
 - Utilisation: 56.8% of the macro-free core after routing against the
@@ -218,8 +231,7 @@ By class, with the run that gave each figure:
   reduced to meet it.
 - Weaknesses: the power feed points in signoff/cluster_icache.toml are
   typed; scripts/power_sources.tcl prints them from a database and
-  `make check-power-sources` compares, but `make signoff` does not run that
-  check; the sign-off configuration names the synthesised netlist by its
+  `make check-power-sources`, which `make signoff` runs, compares them; the sign-off configuration names the synthesised netlist by its
   path in build/, not through `flow`; the fakeram has no layout on this
   machine, so the macros are empty cells in any GDS; the DRC deck runs on
   the windows that sign-off draws, not on the whole die; flow/clock_balance.tcl
@@ -264,7 +276,8 @@ from Debian's packages.
 | `make handoff` | abstract LEF, parasitics, SDC of both modes, a Liberty timing model for each corner (each written in a session of its own), pin table, netlist, DEF and GDS in build/flow/handoff |
 | `make handoff-b0` | the same views of B0 in build/b0/handoff |
 | `make views-a0`, `make views-b0` | copy the text views (LEF, Liberty, SDCs, pin table) of a revision into views/, which sign-off's `rebuilt` check holds to the ones just built |
-| `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, `signoff run` of every check (build/signoff/full), the project's checks and the floorplan check |
+| `make signoff` | from a clean checkout: A0's flow to GDS, its hand-off views, `signoff run` of every check (build/signoff/full), the project's checks and the floorplan check; then `make signoff-b0` |
+| `make signoff-b0` | B0 from A0's final database: its flow to GDS, its views, `signoff run` of every check (build/signoff/b0), the pin comparison on its routed database, the SLVT, scan-shift and skew checks on its databases, and the power feed points of both revisions |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, and the run's main figures written to runs/signoff.csv for sign-off's record check |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make checks` | the project's own checks: four-state reset, SLVT share, scan shift, skew |
