@@ -77,7 +77,9 @@ global-route stage, with the figures of the end of that stage. Run 40 is
 folder, whose stages through the route it reused, with the same figures as
 run 37 but for the router's count. Run 41 is
 a trial of B0's balance on global-route parasitics on run 39's tree-stage
-database, with the figures of the end of its global-route stage. Run 44 is
+database, with the figures of the end of its global-route stage. Run 43 is
+``make signoff`` of A0 from a clean clone, run once to its end, with the
+same figures as run 40. Run 44 is
 B0's chain step on run 42's tree-stage database (B0 from run 40's A0,
 through the tree stage), a trial and a stage that was stopped after the
 balance; neither reached the stage's repairs. Run 45 is ``make b0-groute``
@@ -127,6 +129,7 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 39     c97ea3d        B0 global route      -113.6  -5686.8  +0.5    0         --      --        r39_b0_from_run37.rst
 40     c97ea3d        sign-off (ECO)       +5.1    0        +0.3    0         0       9,399     r40_signoff_keepout.rst
 41     c97ea3d        B0 global route      -24.9   -486.2   +6.3    0         --      --        r41_b0_balance_on_routes.rst
+43     c97ea3d        sign-off (ECO)       +5.1    0        +0.3    0         0       9,399     r43_signoff_clean.rst
 44     c97ea3d        B0 groute (stopped)  --      --       --      0         --      --        r44_b0_chain_shortening.rst
 45     c97ea3d        B0 global route      -13.6   -33.6    -0.2    0         --      --        r45_b0_chain_buffers.rst
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================

@@ -29,17 +29,17 @@ layer, and runs/layout.png its routed layout.
 ## Status
 
 Every figure below names its run (runs/runs.rst, one record per run in
-runs/). The A0 sign-off figures come from run 40: `make signoff
-SIGNOFF_FLAGS=--record` in run 37's clone and build folder, started at
-commit `4906c46` (RTL `c97ea3d`), with `signoff run` reading commit
-`5443fd1`, which changes no file of the flow (runs/r40_signoff_keepout.rst).
-The stamps hash their inputs' content, so its stages through the route are
-run 37's, which was `make signoff` of `bf72f3f` from synthesis in a clean
-clone with an empty build folder (runs/r37_signoff_violation_session.rst);
-run 40 ran the ECO again in full (131 minutes at 12 threads), the GDS, the
-views, `signoff run` (8 threads) and the project's checks.
+runs/). The A0 sign-off figures come from run 43: `make signoff
+SIGNOFF_FLAGS=--record` of commit `edb0ade` (RTL `c97ea3d`) in a fresh
+clone with an empty build folder, run once from synthesis to its end in
+356 minutes (runs/r43_signoff_clean.rst). Its placed, tree-stage, routed
+and final databases are byte for byte those of runs 37 and 40, and its
+figures equal run 40's (runs/r40_signoff_keepout.rst), which earlier rows
+of this file name. The commits after `edb0ade` change B0's scripts, the
+`make signoff` recipe (it now goes on to B0) and documents, and no file
+that A0's stages read.
 
-**A0: SIGNOFF PASS.** 29 checks passed (frozen, antenna, levels, faults and
+**A0: SIGNOFF PASS** (run 43). 29 checks passed (frozen, antenna, levels, faults and
 record had nothing to judge): routing with 0 violations, LVS, DRC, grid,
 IR drop, electrical, slack, clocks, equiv, rtl, gatesim, mutants, rebuilt
 and goals among them. The ECO's keep-out sessions cleared run 37's last
@@ -220,8 +220,8 @@ By class, with the run that gave each figure:
   parasitics; it was not changed (run 45: the reference register's late
   arrival at 727.6 ps, against a mean of 674.9 ps). No B0 route has run
   since run 30.
-- Time: the A0 part of `make signoff` takes about 5.5 hours from a clean
-  checkout, and B0 starts from A0's final database, so `make signoff`,
+- Time: the A0 part of `make signoff` took 356 minutes from a clean
+  checkout (run 43), and B0 starts from A0's final database, so `make signoff`,
   which now builds and signs off both, takes longer than a working session
   when no build folder survives.
 - Hold at FF is +0.3 ps at sign-off (runs 29 to 40): the Vt round's hold
