@@ -105,9 +105,10 @@ Reset
 ``rst_n`` is active low and synchronous to ``clk``. It is timed as a data
 input with the budget above, so it must be asserted and released on clock
 edges by a reset of the clock's own domain. Its latencies at the ports are
-given in the interface specification (section Reset). If r is the first
-cycle in which ``rst_n`` is high again, the fetch ports accept requests from
-cycle r + 2 on.
+given in the interface specification (section Reset). If a is the first
+cycle in which ``rst_n`` is low and r the first cycle after it in which
+``rst_n`` is high again, ``rst_n`` must be low for at least two consecutive
+cycles (r >= a + 2), and the fetch ports accept requests from cycle r + 2 on.
 
 A reset clears the block's miss registers but not the requests that the L2
 hub has taken. A refill beat carries only its line address, so a beat of a

@@ -57,6 +57,8 @@ Outside reset, ``fetchN_ready`` is high in a cycle exactly when the queue
 holds fewer than four requests at the start of that cycle. A request is
 written into its queue at the end of the cycle of its transfer, and is a queue
 head from the next cycle on.
+A core may lower ``fetchN_valid``, or change its request, while
+``fetchN_ready`` is low. Only the cycle of the transfer counts.
 
 Each port's responses come back in the order of its requests. A request granted
 in cycle g is answered in cycle g + 5. With an empty queue and no other head
@@ -88,7 +90,8 @@ A request is answered with a hit, and the chunk's data, exactly when all of
 these hold in its lookup cycle g + 2:
 
 - the serving slice is enabled,
-- a valid way of the set holds the request's 27-bit tag and its 2 home bits,
+- a valid way of the set holds the request's tag (27 bits, 28 at 32 lines per
+  slice) and its 2 home bits,
 - no refill beat is being written into that slice in that cycle,
 - parity checking is disabled, or no valid way of the set has a parity error.
 
@@ -105,12 +108,16 @@ requests are waiting in the fill unit, no open register of the slice holds the s
 dropped register of the slice holds the same set and the way that the set's
 victim pointer names. Opening the fill
 invalidates that way, advances the pointer, and queues an L2 request for the
-line. The request appears on ``l2_req_valid`` in cycle g + 6 at the earliest.
+line. It can be loaded into the output register from the end of cycle g + 5,
+so it appears in cycle g + 6 when that register is empty or taken in cycle
+g + 5 and no other slice's request is loaded first.
 A request is waiting from its allocation until it is loaded into the output
 register that drives ``l2_req_line``, so the request shown there no longer
 counts against the four.
 Requests from one slice
-leave in the order of allocation, and the slices are served round robin.
+leave in the order of allocation, and the slices are served round robin,
+beginning with slice 0 after reset, and then with the slice after the one
+last loaded.
 
 ``l2_req_valid`` and ``l2_req_line`` come from a register. When the hub
 takes a request (``l2_req_valid`` and ``l2_req_ready`` high in a cycle), the
@@ -194,7 +201,10 @@ slice enable                     4             bit s enables slice s            
 slice enable, west copy          4             enables used by the slice map           1111
 parity enable                    1             1: parity is checked                    1
 parity inject armed              1 per slice   next tag write stores inverted parity    0
-tag entry                        31 per line   tag 27, home 2, parity 1, valid 1        valid 0
+tag entry                        31 per line   tag 27 (28), home 2, parity 1, valid 1   valid 0
+                                 (32 at 32
+                                 lines per
+                                 slice)
 victim pointer                   2 per set     way of the next allocation in the set   0
 miss register                    41 per port   line 33, way 2, beat mask 4, dropped,   closed
                                  and slice     open
@@ -213,8 +223,8 @@ Case                                                  Outcome
 ====================================================  ================================================================
 Two ports request the same line in one cycle          The heads arbitrate as above. If both go to the serving slice and
                                                       the line is present, both hit in grant order. If not, the first
-                                                      looked up opens the fill and the second is answered with a miss
-                                                      (line already being filled).
+                                                      looked up that meets the conditions of Misses and refills opens
+                                                      the fill, and the other is answered with a miss.
 Two ports request different slices in one cycle       No interaction; both are granted in the same cycle.
 A read and a fill write in one SRAM cycle             The write wins. The read is answered with a miss (fill conflict)
                                                       and opens no fill.
@@ -244,7 +254,8 @@ Reset
 -----
 
 Let cycle a be the first cycle in which ``rst_n`` is low, and cycle r the first
-cycle after it in which ``rst_n`` is high again.
+cycle after it in which ``rst_n`` is high again. ``rst_n`` must be low for at
+least two consecutive cycles (r >= a + 2).
 
 ============================  =====================================================
 Port or state                 Behaviour

@@ -32,6 +32,9 @@ home    8:7     home slice of the line
 chunk   6:5     32-byte chunk within the line
 ======  ======  ==========================================
 
+With ``LINES_PER_SLICE`` = 32 the set is bits 11:9 and the tag is bits 39:12
+(28 bits).
+
 The line address is bits 39:7 (33 bits), as carried by ``l2_req_line`` and
 ``l2_fill_line``. Its two low bits are the home field.
 
