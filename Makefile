@@ -29,17 +29,22 @@ ci:
 # then B0's the same way from A0's final database, with the pin comparison
 # and the power feed points of both. A failing part does not stop the
 # others, and the target fails at the end.
+# The project's checks read the database that is handed over (eco.odb), and
+# fail when it is missing; the floorplan check reads the placed database,
+# which the requirements hold to the floorplan targets.
+A0_CHECKS = CHECKS_FINAL=$(BUILD)/flow/eco.odb SCAN_DB=$(BUILD)/flow/eco.odb \
+	SKEW_DB=$(BUILD)/flow/eco.odb SKEW_SPEF=$(BUILD)/flow/handoff/cluster_icache.spef
 signoff:
 	$(MAKE) --no-print-directory gds handoff
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k checks SKEW_SPEF=$(BUILD)/flow/handoff/cluster_icache.spef || status=1; \
+	$(MAKE) --no-print-directory -k checks $(A0_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	exit $$status
 
 # B0 alone, from A0's final database in build/flow
-B0_CHECKS = CHECKS_PLACED=$(BUILD)/b0/placed.odb SCAN_DB=$(BUILD)/b0/eco.odb \
+B0_CHECKS = CHECKS_PLACED=$(BUILD)/b0/placed.odb CHECKS_FINAL=$(BUILD)/b0/eco.odb SCAN_DB=$(BUILD)/b0/eco.odb \
 	SCAN_CHAINS=$(BUILD)/b0/scan_chains.txt SKEW_DB=$(BUILD)/b0/eco.odb \
 	SKEW_SPEF=$(BUILD)/b0/handoff/cluster_icache.spef
 signoff-b0:

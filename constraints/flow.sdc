@@ -41,9 +41,9 @@ set_output_delay {*}$outside -max 515 $l2_outputs
 set_output_delay {*}$outside -min 0 $l2_outputs
 
 # reset and scan, south edge
-# scan_enable gets no input budget here. Neither sign-off mode times a path
-# from it (it is held at 0 in func and at 1 in shift), and with 380 ps the
-# flow spent its repair on a tree to 13,800 scan enable pins.
+# scan_enable gets an input delay of 0 here: with 380 ps the flow spent its
+# repair on the tree to 13,800 scan enable pins. Sign-off holds it at 0 in
+# func and times it with the shift budget at 10 ns in shift.
 set south_inputs [get_ports {rst_n scan_in*}]
 set_input_delay {*}$outside -max 380 $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs

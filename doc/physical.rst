@@ -980,8 +980,8 @@ mended the other 839 hold misses.
 The four setup misses after the tree are the test enables of four clock gates
 (``u_out_data_gate`` of slices 0 to 2, ``u_result_data_gate`` of slice 1),
 timed from ``scan_enable`` against the gates' early clock. The flow SDC leaves
-``scan_enable`` free, and in both sign-off modes it is held by case analysis,
-so those paths are not timed at sign-off.
+``scan_enable`` free; sign-off holds it at 0 in ``func`` and times these
+paths at 10 ns in ``shift``.
 
 Global routing of run 3 needed 29 rounds of rip-up to clear its
 overflow and then finished with none, at 38.6% of the derated resources and

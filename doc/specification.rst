@@ -262,16 +262,17 @@ Modes and clocking
 Mode    Clock (SDC name)     Source        Period  Case analysis at sign-off
 ======  ===================  ============  ======  ===========================
 func    ``core_clk``         port ``clk``  943 ps  ``scan_enable`` = 0
-shift   ``scan_clk``         port ``clk``  10 ns   ``scan_enable`` = 1
+shift   ``scan_clk``         port ``clk``  10 ns   none
 ======  ===================  ============  ======  ===========================
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. Port
 budgets count from the mean clock arrival at the registers. The flow's own SDC
 leaves ``scan_enable`` free and uses the 943 ps clock, so that the shift paths
-are timed and get hold repair. It gives ``scan_enable`` no input budget,
-since neither sign-off mode times a path from it. OpenSTA passes no clock through an ICG whose
-test enable is held at 1, so case analysis on ``scan_enable`` is used only in
-the sign-off SDCs.
+are timed and get hold repair. It gives ``scan_enable`` an input delay of 0.
+OpenSTA passes no clock through an ICG whose test enable is held at 1, so
+``scan_enable`` is held by case analysis only in the functional sign-off SDC.
+The shift SDC times it like every other input, with the 3 ns shift budget, to
+every scan enable and clock gate test enable.
 
 Every register bank has its own clock gate, the ``clock_gate`` wrapper around
 the kit's ICG cell, with ``scan_enable`` as its test enable. No clock gate's

@@ -1,5 +1,7 @@
 CHECKS_SYNTH ?= build/flow/results/1_synth.v
 CHECKS_PLACED ?= build/flow/placed.odb
+# the database that is handed over; when it is named it must exist
+CHECKS_FINAL ?=
 # the latest stitched database, and the latest with a clock tree
 SCAN_DB ?= $(firstword $(wildcard build/flow/eco.odb build/flow/cts.odb build/flow/scan.odb) build/flow/scan.odb)
 SCAN_CHAINS ?= build/flow/scan_chains.txt
@@ -11,11 +13,15 @@ SKEW_SPEF ?=
 xcheck:
 	scripts/xcheck.sh
 
-# the synthesized netlist and the placed database, whichever exist
+# the synthesized netlist and the placed database, whichever exist, and the
+# final database, which fails the check when it is missing
 slvt:
 	@found=0; status=0; \
 	for design in $(CHECKS_SYNTH) $(CHECKS_PLACED); do \
 	  if [ -f $$design ]; then found=1; scripts/slvt_share.py $$design || status=1; fi; \
+	done; \
+	for design in $(CHECKS_FINAL); do \
+	  found=1; scripts/slvt_share.py $$design || status=1; \
 	done; \
 	[ $$found -eq 1 ] || { echo "slvt: neither $(CHECKS_SYNTH) nor $(CHECKS_PLACED) exists"; exit 1; }; \
 	exit $$status

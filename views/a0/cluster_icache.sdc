@@ -2,7 +2,8 @@ create_clock -name core_clk -period 943 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# functional mode holds scan off; shift.sdc times the scan paths at 10 ns
+# functional mode holds scan off; shift.sdc times the scan paths and
+# scan_enable itself at 10 ns
 set_case_analysis 0 [get_ports scan_enable]
 
 set_load 10 [all_outputs]

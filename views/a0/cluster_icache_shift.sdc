@@ -2,9 +2,6 @@ create_clock -name scan_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# shift mode holds scan_enable high, so every flop loads from its scan input
-set_case_analysis 1 [get_ports scan_enable]
-
 set_load 10 [all_outputs]
 
 # ocv
@@ -20,7 +17,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
-# every port, 3 ns outside the block
+# every port, 3 ns outside the block. scan_enable is no constant here: it is
+# timed like the other inputs, to every scan enable and clock gate test enable,
+# and so it bounds the time it needs to settle before the clock restarts
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
