@@ -40,6 +40,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k checks $(A0_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory scan-enable || status=1; \
 	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	exit $$status
 
@@ -53,6 +54,8 @@ signoff-b0:
 	$(MAKE) --no-print-directory b0-signoff-run || status=1; \
 	$(MAKE) --no-print-directory b0-pins B0_PINS_ODB=$(B0_OUT)/eco.odb || status=1; \
 	$(MAKE) --no-print-directory -k slvt scan-shift skew $(B0_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory scan-enable SCAN_ENABLE_DB=$(BUILD)/b0/eco.odb \
+	  SCAN_ENABLE_SPEF=$(BUILD)/b0/handoff/cluster_icache.spef || status=1; \
 	$(MAKE) --no-print-directory check-power-sources || status=1; \
 	exit $$status
 

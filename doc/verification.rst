@@ -414,6 +414,10 @@ Target              Script                           Figure                     
 The target ``checks`` runs ``xcheck`` and ``slvt``, and ``scan-shift`` and
 ``skew`` when the chain file and the clock tree database exist. It names a
 check that it did not run, and the target of that check fails on its own.
+``make signoff`` and ``make signoff-b0`` give ``slvt``, ``scan-shift`` and
+``skew`` the revision's final database, the one that is handed over
+(``build/flow/eco.odb``, ``build/b0/eco.odb``), and each fails when it is
+missing.
 
 Unknown outputs after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,6 +462,11 @@ cells, filler and decap cells and macros are left out, and a cell of any
 other name fails the check. A database is read through OpenROAD's Python
 interpreter, and a netlist is matched against the LEF classes of the
 platform.
+The target reads the synthesized netlist and the placed database where they
+exist (``CHECKS_SYNTH``, ``CHECKS_PLACED``), and the final database named by
+``CHECKS_FINAL``, which must exist. The tree stage, the global-route stage
+and the ECO's routed rounds can still swap cells to SLVT, so only the last
+figure is that of the delivered netlist.
 
 Scan shift
 ~~~~~~~~~~
@@ -567,6 +576,11 @@ Check            Broken input                                          Result
                  ``8'hff`` and ``8'b0000_1000``                        0, status 1 each
 ``slvt``         copy of the synthesized netlist with every ``_R``     61.2%, status 1
                  cell renamed to ``_SL``
+``slvt``         ``CHECKS_FINAL`` naming a database that does not      not found, status 1
+                 exist
+``slvt``         ``CHECKS_FINAL`` naming a copy of run 46's placed     100.0%, status 1
+                 database with every LVT and RVT cell swapped to its
+                 SLVT twin (43,753 cells)
 ``scan-shift``   own netlist of 40 scan flops in 8 chains, with        7 of 8, chain 3 returns no
                  the inverter in chain 3 replaced by a buffer          bit, status 1
 ``scan-shift``   run 11's tree database with a copy of its chain       8 of 8 chains,

@@ -7,8 +7,10 @@ SCAN_DB ?= $(firstword $(wildcard build/flow/eco.odb build/flow/cts.odb build/fl
 SCAN_CHAINS ?= build/flow/scan_chains.txt
 SKEW_DB ?= $(firstword $(wildcard build/flow/eco.odb build/flow/cts.odb) build/flow/cts.odb)
 SKEW_SPEF ?=
+SCAN_ENABLE_DB ?= build/flow/eco.odb
+SCAN_ENABLE_SPEF ?= build/flow/handoff/cluster_icache.spef
 
-.PHONY: checks xcheck slvt scan-shift skew
+.PHONY: checks xcheck slvt scan-shift skew scan-enable
 
 xcheck:
 	scripts/xcheck.sh
@@ -34,6 +36,14 @@ skew:
 	@status=0; \
 	scripts/skew_report.tcl slow $(SKEW_DB) $(SKEW_SPEF) || status=1; \
 	scripts/skew_report.tcl fast $(SKEW_DB) $(SKEW_SPEF) || status=1; \
+	exit $$status
+
+# figures of scan_enable's paths in shift mode for the integration notes, at
+# both corners; sign-off's slack check judges the paths
+scan-enable:
+	@status=0; \
+	scripts/scan_enable_timing.tcl slow $(SCAN_ENABLE_DB) $(SCAN_ENABLE_SPEF) || status=1; \
+	scripts/scan_enable_timing.tcl fast $(SCAN_ENABLE_DB) $(SCAN_ENABLE_SPEF) || status=1; \
 	exit $$status
 
 checks: xcheck slvt scan-shift skew
