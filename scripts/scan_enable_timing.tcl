@@ -7,54 +7,10 @@ SCAN_ENABLE_ARGS="$*" exec openroad -no_init -no_splash -exit "$0"
 # clock gate test enable pins, and the settle time that the setup slack
 # leaves, that is the period less the input budget and the slack. It reports
 # figures for the integration notes; sign-off's slack check judges the paths.
-# Without a SPEF, parasitics are estimated from the placement.
 
-set arguments $::env(SCAN_ENABLE_ARGS)
-if {[llength $arguments] < 2 || [llength $arguments] > 3} {
-  puts stderr "usage: scan_enable_timing.tcl slow|fast <design.odb> \[<design.spef>\]"
-  exit 1
-}
-lassign $arguments corner database spef
-foreach file [concat [list $database] [expr {$spef eq "" ? {} : [list $spef]}]] {
-  if {![file isfile $file]} {
-    puts stderr "scan_enable_timing: $file not found"
-    exit 1
-  }
-}
-
-set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-switch $corner {
-  slow { set process SS }
-  fast { set process FF }
-  default {
-    puts stderr "scan_enable_timing: unknown corner $corner"
-    exit 1
-  }
-}
-foreach flavour {LVT RVT SLVT} {
-  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set lib [glob -nocomplain $nldm/asap7sc7p5t_${group}_${flavour}_${process}_nldm_${version}.lib*]
-    if {[llength $lib] != 1} {
-      puts stderr "scan_enable_timing: no $group $flavour $process library"
-      exit 1
-    }
-    read_liberty $lib
-  }
-}
-read_liberty $nldm/fakeram_256x128.lib
-
-read_db $database
-# the port budgets count from the mean register arrival once a tree is built
-set ::clock_tree_built 1
 set sdc [file join [file dirname [info script]] .. constraints shift.sdc]
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-if {$spef ne ""} {
-  read_spef $spef
-} else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] timing_session.tcl]
+set corner [timing_session scan_enable_timing $::env(SCAN_ENABLE_ARGS) $sdc]
 
 # the budget and the period as the SDC gives them
 set port [get_ports scan_enable]

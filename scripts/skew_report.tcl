@@ -5,49 +5,9 @@ SKEW_ARGS="$*" exec openroad -no_init -no_splash -exit "$0"
 set skew_limit 40.0
 set spread_limit 30.0
 
-set arguments $::env(SKEW_ARGS)
-if {[llength $arguments] < 2 || [llength $arguments] > 3} {
-  puts stderr "usage: skew_report.tcl slow|fast <design.odb> \[<design.spef>\]"
-  exit 1
-}
-lassign $arguments corner database spef
-if {![file isfile $database]} {
-  puts stderr "skew_report: $database not found"
-  exit 1
-}
-
-# libraries of one corner
-set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-switch $corner {
-  slow { set process SS }
-  fast { set process FF }
-  default {
-    puts stderr "skew_report: unknown corner $corner"
-    exit 1
-  }
-}
-foreach flavour {LVT RVT SLVT} {
-  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set lib [glob -nocomplain $nldm/asap7sc7p5t_${group}_${flavour}_${process}_nldm_${version}.lib*]
-    if {[llength $lib] != 1} {
-      puts stderr "skew_report: no $group $flavour $process library"
-      exit 1
-    }
-    read_liberty $lib
-  }
-}
-read_liberty $nldm/fakeram_256x128.lib
-
-read_db $database
-set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints flow.sdc]
-set_propagated_clock [all_clocks]
-if {$spef ne ""} {
-  read_spef $spef
-} else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] timing_session.tcl]
+set corner [timing_session skew_report $::env(SKEW_ARGS) \
+  [file join [file dirname [info script]] .. constraints flow.sdc]]
 
 # Each sink's latency is the mean of its early and late arrival, so that the
 # symmetric OCV derates of the constraints add no skew of their own.
