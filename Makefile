@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/cluster_icache.toml
 BUILD := build
 
-.PHONY: all bench mutants early ci signoff signoff-b0 picture pictures pin-table pins-test clean
+.PHONY: all bench mutants early ci signoff signoff-a0 signoff-b0 picture pictures pin-table pins-test clean
 
 all: place
 
@@ -25,23 +25,29 @@ ci:
 	scripts/ci.sh
 
 # Every result from a clean checkout: A0's flow to GDS and hand-off views,
-# its whole sign-off run and the project's own checks on its routed design,
-# then B0's the same way from A0's final database, with the pin comparison
-# and the power feed points of both. A failing part does not stop the
-# others, and the target fails at the end.
-# The project's checks read the database that is handed over (eco.odb), and
-# fail when it is missing; the floorplan check reads the placed database,
-# which the requirements hold to the floorplan targets.
+# its whole sign-off run and the project's own checks on its routed design
+# (signoff-a0), then B0's the same way from A0's final database, with the pin
+# comparison and the power feed points of both (signoff-b0). A failing part
+# does not stop the others, and the target fails at the end.
+signoff:
+	$(MAKE) --no-print-directory gds handoff
+	status=0; \
+	$(MAKE) --no-print-directory signoff-a0 || status=1; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
+	exit $$status
+
+# A0 alone. The project's checks read the database that is handed over
+# (eco.odb), and fail when it is missing; the floorplan check reads the placed
+# database, which the requirements hold to the floorplan targets.
 A0_CHECKS = CHECKS_FINAL=$(BUILD)/flow/eco.odb SCAN_DB=$(BUILD)/flow/eco.odb \
 	SKEW_DB=$(BUILD)/flow/eco.odb SKEW_SPEF=$(BUILD)/flow/handoff/cluster_icache.spef
-signoff:
+signoff-a0:
 	$(MAKE) --no-print-directory gds handoff
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k checks $(A0_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory scan-enable || status=1; \
-	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	exit $$status
 
 # B0 alone, from A0's final database in build/flow
