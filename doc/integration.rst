@@ -73,8 +73,7 @@ Ports                                  Edge  Dir   Max (ps)  Min (ps)  Left insi
 ``respN_warp``, ``respN_data``
 ``l2_req_ready``, ``l2_fill_*``        N     in    515       0         400
 ``l2_req_valid``, ``l2_req_line``      N     out   515       0         400
-``rst_n``, ``scan_enable``,            S     in    380       0         535
-``scan_in``
+``rst_n``, ``scan_in``                 S     in    380       0         535
 ``scan_out``                           S     out   380       0         535
 =====================================  ====  ====  ========  ========  ================
 
@@ -85,7 +84,12 @@ global-route stage started there. In run 22 the ``l2_fill_data`` inputs had
 the least hold margin of all inputs and missed hold at FF by up to 14.3 ps,
 because their first registers are clocked late in the tree.
 
-Shift mode (``shift``, ``scan_clk`` at 10 ns, ``scan_enable`` held at 1):
+In this mode ``scan_enable`` is held at 0 by case analysis, so the SDC's
+380 ps for it times nothing, and the timing models have no arc from it. Its
+bound is the settle time under Scan.
+
+Shift mode (``shift``, ``scan_clk`` at 10 ns, ``scan_enable`` timed as an
+input):
 
 ==============================  ====  ========  ========
 Ports                           Dir   Max (ps)  Min (ps)
@@ -133,8 +137,16 @@ stage checks.
 Shift runs at 100 MHz on ``clk`` with ``scan_enable`` high. ``scan_enable``
 is also the test enable of every clock gate, so every gated clock runs during
 shift. In functional mode ``scan_enable`` must be held at 0 as a static
-signal. No path from ``scan_enable`` is timed in either mode, so it must be
-changed only while ``clk`` is stopped.
+signal. It must be changed only while ``clk`` is stopped, and the next rising
+edge at ``clk`` may come no sooner than 900 ps after the change at the port
+(SS). Sign-off times ``scan_enable`` in shift mode with the 3 ns shift
+budget, to the 13,416 scan enables and 382 clock gate test enables. Its worst
+setup slack there is 6.102 ns at SS (run 46), so it needs 897.6 ps (7 ns
+less that slack) from the port to the registers' mean clock arrival, which
+follows the edge at ``clk`` by the insertion delay. Its hold check, at a minimum of 0
+from that mean arrival, passes at every corner (run 46, hand-off
+parasitics: +48.6 ps at SS, +23.1 ps at FF), so it may change once the last
+edge has reached the registers.
 
 Power
 -----

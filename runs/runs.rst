@@ -84,7 +84,9 @@ B0's chain step on run 42's tree-stage database (B0 from run 40's A0,
 through the tree stage), a trial and a stage that was stopped after the
 balance; neither reached the stage's repairs. Run 45 is ``make b0-groute``
 with chains shortened by buffers only, on the same database, with the
-figures of the end of its global-route stage.
+figures of the end of its global-route stage. Run 46 is ``make gds`` of A0
+from a clean clone and ``make signoff-a0`` in it, with ``scan_enable``
+timed in ``shift``; its flow figures equal run 43's.
 
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC     Area um2  Record
@@ -132,6 +134,7 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 43     c97ea3d        sign-off (ECO)       +5.1    0        +0.3    0         0       9,399     r43_signoff_clean.rst
 44     c97ea3d        B0 groute (stopped)  --      --       --      0         --      --        r44_b0_chain_shortening.rst
 45     c97ea3d        B0 global route      -13.6   -33.6    -0.2    0         --      --        r45_b0_chain_buffers.rst
+46     c97ea3d        sign-off (ECO)       +5.1    0        +0.3    0         0       9,399     r46_signoff_scan_enable.rst
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 
 Runs of the function checks:

@@ -29,25 +29,30 @@ layer, and runs/layout.png its routed layout.
 ## Status
 
 Every figure below names its run (runs/runs.rst, one record per run in
-runs/). The A0 sign-off figures come from run 43: `make signoff
-SIGNOFF_FLAGS=--record` of commit `edb0ade` (RTL `c97ea3d`) in a fresh
-clone with an empty build folder, run once from synthesis to its end in
-356 minutes (runs/r43_signoff_clean.rst). Its placed, tree-stage, routed
-and final databases are byte for byte those of runs 37 and 40, and its
-figures equal run 40's (runs/r40_signoff_keepout.rst), which earlier rows
-of this file name. The commits after `edb0ade` change B0's scripts, the
-`make signoff` recipe (it now goes on to B0) and documents, and no file
-that A0's stages read.
+runs/). The A0 sign-off figures come from run 46: `make gds` of commit
+`7c98d88` (RTL `c97ea3d`) in a fresh clone with an empty build folder, then
+`make signoff-a0 SIGNOFF_FLAGS=--record` in the same clone at `8203302`,
+whose commits since `7c98d88` change no file that a flow stage reads
+(runs/r46_signoff_scan_enable.rst). Its flow figures, from the end of the
+global-route stage to the ECO's last session, equal run 43's
+(runs/r43_signoff_clean.rst, `make signoff` of `edb0ade` from a clean clone)
+and run 40's, which earlier rows of this file name; run 43's databases were
+not kept on this machine, so the databases were not compared byte for byte.
+The commits after `8203302` change documents, runs/ and the run numbers in signoff/pending only.
 
-**A0: SIGNOFF PASS** (run 43). 29 checks passed (frozen, antenna, levels, faults and
-record had nothing to judge): routing with 0 violations, LVS, DRC, grid,
-IR drop, electrical, slack, clocks, equiv, rtl, gatesim, mutants, rebuilt
-and goals among them. The ECO's keep-out sessions cleared run 37's last
-router violation at a kept supply via stack. The project's checks pass
-except the skew target (47.2 / 45.5 ps against 40 ps at SS / FF), which three
-attempts have missed and which stands in signoff/pending with its best
-figure. `make signoff` ended with exit status 2, since the skew check
-fails.
+**A0: SIGNOFF PASS** (run 46). 29 checks passed (frozen, antenna, levels,
+faults and record had nothing to judge): routing with 0 violations, LVS,
+DRC, grid, IR drop, electrical, slack, clocks, equiv, rtl, gatesim, mutants,
+rebuilt and goals among them. The shift mode now times `scan_enable` like
+every other input, with the 3 ns shift budget, to its 13,416 scan enables
+and 382 clock gate test enables; its worst setup slack is 6.102 ns at SS,
+which asks for 900 ps between a change of `scan_enable` and the next clock
+edge (doc/integration.rst, Scan). The project's SLVT, scan-shift and skew
+checks read the final database: SLVT is 20.2% of its 58,324 cells. The
+project's checks pass except the skew target (47.2 / 45.5 ps against 40 ps
+at SS / FF), which three attempts have missed and which stands in
+signoff/pending with its best figure. `make signoff-a0` ended with exit
+status 2, since the skew check fails.
 
 **B0: not signed off.** No B0 database has been built from A0's final
 netlist to its end. Run 39 (runs/r39_b0_from_run37.rst) built B0 from run
@@ -69,7 +74,9 @@ runs/r45_b0_chain_buffers.rst). Run 45 (`make b0-groute` of `42ad560` on
 run 42's tree-stage database, B0 from run 40's A0) came out of the balance
 at 28.5 / 41.3 ps and ended its global-route stage at 30.5 / 41.8 ps of
 skew over registers, setup -13.6 ps (TNS -33.6 ps), hold -0.2 ps and no
-overflow. B0's route, ECO, views and sign-off, and the release, are open.
+overflow. B0's route, ECO, views and sign-off, and the release, are open. B0's
+stages were started from run 46's final A0 while it was signed off, and
+were not carried to their end in that session.
 
 Closed: the specification, the interface specification and the design
 review table (doc/), the protocol model check (`make model`), the reference
@@ -78,12 +85,15 @@ model and the testbench, the full RTL at `LINES_PER_SLICE` = 64 (frozen at
 the clock trunk with a branch up each column, every unit held to its place
 by a placement fence, a flow that repeats at its pinned thread counts
 (runs 36, 37 and 40 repeated run 27's figures through the route stage, and
-run 40 every ECO session of run 37; run 24 compared databases byte for
-byte through the tree stage), global routing without overflow, the ECO on
+run 40 every ECO session of run 37, and run 46 run 43's figures from a
+clean clone; run 24 compared databases byte for byte through the tree
+stage), global routing without overflow, the ECO on
 extracted parasitics (supply via stacks, Vt round, routed rounds,
 violation and keep-out sessions), A0's sign-off at SIGNOFF PASS (routing,
 setup, hold, slew, capacitance, port register spread, LVS, DRC, IR drop),
-the project's four-state, SLVT, scan-shift and floorplan checks, the
+the project's four-state, SLVT, scan-shift and floorplan checks (SLVT,
+scan shift and skew on the final database), the timing of `scan_enable` in
+shift mode with its settle time, the
 pictures, the B0 scripts with the pin comparison, the hand-off targets of
 both revisions, A0's committed views and the integration notes
 (doc/integration.rst).
@@ -100,39 +110,40 @@ parasitics; sign-off figures are `signoff run`'s.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | >= 4,000 fetches per 1,000 cycles | 4,000 | 40 |
-| Latency, uncontended, request pin to response pin | <= 7 cycles | 6 | 40 |
+| Throughput, workload run | >= 4,000 fetches per 1,000 cycles | 4,000 | 46 |
+| Latency, uncontended, request pin to response pin | <= 7 cycles | 6 | 46 |
 | Line and branch coverage | 90% | 100% (292 lines), 100% (72 branches) | 22, 29 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100% and 100% (29); 30 of 30 with one more proved equivalent, 20 of 20 (27) | 27, 29 |
-| Control outputs known after reset (four-state) | 0 unknown | 0 | 40 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 with one more proved equivalent, 20 of 20 (27, 46); 100% and 100% (29); 29 of 30 and 20 of 20 (43) | 27, 29, 43, 46 |
+| Control outputs known after reset (four-state) | 0 unknown | 0 | 46 |
 | Cells after synthesis | about 50,000 planned, at most 74,000 | 45,910 | 37 |
 | `LINES_PER_SLICE` | 32 or 64, nearest 50,000 cells | 64 | r00 |
 | Setup, `func`, SS, placed, ideal clock | WNS >= -47 ps at placement | 0.0 ps, TNS 0 | 24, 27 |
 | Slice cells in their own column after global placement | the plan's columns and bands | 100% for every slice | 23, 27 |
-| Utilisation of the macro-free core | 50% | 51.9% placed (project check), 56.8% after routing (sign-off cell area 9,398.8 um2) | 40 |
+| Utilisation of the macro-free core | 50% | 51.9% placed (project check), 56.8% after routing (sign-off cell area 9,398.8 um2) | 46 |
 | Aspect ratio, west to east | about 1.5:1 | 1.500 (204.066 x 136.080 um core) | 22 |
 | A0 die area | fixed at RTL freeze | 29,257.4 um2 (208.386 x 140.400 um), sign-off goal passed | 40 |
-| SLVT share | <= 32% of cells | 25.1% and 23.0% synthesised and placed (project check), 20.2% of 58,324 routed cells (the ECO's count) | 40 |
-| Scan chains, balanced, shift simulation | 8 chains within one flop | 8 chains of 1,677 flops; 8 of 8 return their pattern, 13,416 of 13,416 flops in chain order | 40 |
+| SLVT share, final database (project check) | <= 32% of cells | 20.2% of 58,324 standard cells (11,807 SLVT); 25.1% synthesised, 23.0% placed | 46 |
+| Scan chains, balanced, shift simulation on the final database | 8 chains within one flop | 8 chains of 1,677 flops; 8 of 8 return their pattern, 13,416 of 13,416 flops in chain order | 46 |
 | Clock skew over registers, SS and FF, flow estimate after the tree | 40 ps | 34.5 ps, 40.0 ps | 37 |
 | Clock skew over registers, end of the global-route stage, SS and FF | 40 ps | 67.1 ps, 47.8 ps (missed) | 37 |
-| Clock skew over registers and macro clock pins, routed, SS and FF (project check) | 40 ps | 47.2 ps, 45.5 ps (missed) | 40 |
-| Port registers about the mean arrival, routed, SS and FF (project check) | within 30 ps | 21.1 ps, 28.7 ps | 40 |
+| Clock skew over registers and macro clock pins, final database, SS and FF (project check) | 40 ps | 47.2 ps, 45.5 ps (missed) | 46 |
+| Port registers about the mean arrival, final database, SS and FF (project check) | within 30 ps | 21.1 ps, 28.7 ps | 46 |
 | Global route overflow | 0 | 0 | 37 |
 | Setup and hold at the end of the global-route stage, flow SDC | >= 0 | -1.76 ps, +8.05 ps | 37 |
 | Detailed routing violations | 0 | 20 after the route stage's twentieth pass; 6 after the ECO's supply step; 1 after its violation sessions; 0 after its keep-out sessions and at sign-off | 40 |
-| Setup, `func`, sign-off, routed, SS | >= 0 | +5.1 ps | 40 |
-| Hold, `func` and `shift`, sign-off, routed, SS / TT / FF | >= 0 | +4.5 / +4.8 / +0.3 ps | 40 |
-| Setup, `shift` (scan_clk, 10 ns), SS | >= 0 | +6.561 ns | 40 |
-| Clock pin slew at TT (sign-off) | <= 60 ps | 41.2 ps | 40 |
-| Port registers about the mean arrival (sign-off), every corner | within 47.15 ps | 21.1 / 22.8 / 28.7 ps at SS / TT / FF | 40 |
-| Liberty slew and capacitance limits (sign-off), every corner | 0 pins over | 0 at every corner (worst slew 319.5 ps at SS, worst capacitance 19.3 fF of 23.04 fF) | 40 |
-| LVS (traced metal to cell pins) | clean | clean (metal traced to cell pins; the kit has no LVS deck) | 40 |
-| DRC (the flow's KLayout deck) | clean | 0 judged markers; the deck ran on 63 of the die's 315 windows, and 36,075 markers in 14 rules that stock blocks break too are not judged | 40 |
-| Logic equivalence, synthesised to routed netlist | proved | proved (1,102 outputs, 13,416 registers, 1,112 macro inputs; `scan_enable` = 0) | 40 |
-| Gate-level simulation, synthesised and routed netlists | all runs pass | 24 of 24 | 40 |
-| Power, workload at TT | -- | 82.3 mW (macros by their Liberty view: an estimate) | 40 |
-| Static IR drop, VDD and VSS | <= 3% per rail | 1.77%, 1.86% | 40 |
+| Setup, `func`, sign-off, routed, SS | >= 0 | +5.1 ps | 46 |
+| Hold, `func` and `shift`, sign-off, routed, SS / TT / FF | >= 0 | +4.5 / +4.8 / +0.3 ps | 46 |
+| Setup, `shift` (scan_clk, 10 ns), SS | >= 0 | +6.102 ns, from `scan_enable` | 46 |
+| `scan_enable` in `shift`: settle time before the next clock edge, SS / FF | -- (no requirement; the integration notes ask for 900 ps) | 897.6 ps from sign-off's slack; 892.3 / 549.1 ps, hold +48.6 / +23.1 ps on the hand-off parasitics (`make scan-enable`) | 46 |
+| Clock pin slew at TT (sign-off) | <= 60 ps | 41.2 ps | 46 |
+| Port registers about the mean arrival (sign-off), every corner | within 47.15 ps (`func`), 0.5 ns (`shift`) | `func`: 21.1 / 22.8 / 28.7 ps at SS / TT / FF; `shift`, all 13,416 registers through `scan_enable`: 29.9 ps at SS | 46 |
+| Liberty slew and capacitance limits (sign-off), every corner | 0 pins over | 0 at every corner (worst slew 319.5 ps at SS, worst capacitance 19.3 fF of 23.04 fF) | 46 |
+| LVS (traced metal to cell pins) | clean | clean (metal traced to cell pins; the kit has no LVS deck) | 46 |
+| DRC (the flow's KLayout deck) | clean | 0 judged markers; the deck ran on 63 of the die's 315 windows, and 36,075 markers in 14 rules that stock blocks break too are not judged | 46 |
+| Logic equivalence, synthesised to routed netlist | proved | proved (1,102 outputs, 13,416 registers, 1,112 macro inputs; `scan_enable` = 0) | 46 |
+| Gate-level simulation, synthesised and routed netlists | all runs pass | 24 of 24 | 46 |
+| Power, workload at TT | -- | 82.3 mW (macros by their Liberty view: an estimate) | 46 |
+| Static IR drop, VDD and VSS | <= 3% per rail | 1.77%, 1.86% | 46 |
 | B0 outline | A0's core width, north edge 27 rows lower | 204.066 x 128.790 um core, 208.386 x 133.110 um die | 38 |
 | B0 skew over registers, end of the global-route stage, SS and FF | 40 ps | 69.1 ps, 45.4 ps on a stand-in for A0 (missed) | 38 |
 | B0 skew over registers after global routing, before repair, SS and FF | 40 ps | 106.4 ps, 72.0 ps from A0's final netlist (missed; 69.1, 48.9 ps on the stand-in) | 39 |
@@ -149,46 +160,46 @@ with the specification's limits in signoff/cluster_icache.limits.toml.
 Only SIGNOFF PASS is signed off. signoff/pending lists every item that is
 open, with its figure and cause.
 
-Run 40 (runs/r40_signoff_keepout.rst) reused run 37's stages through the
-route (runs 27, 36 and 37 gave the same place repair, tree skew, router
-counts and 20 violations after the twentieth pass) and ran the ECO again:
-it took 13 supply via stacks out at the route stage's markers and kept the
-2 in slice 3's channel whose M2 rails have no other, ran the Vt round (tree
-balance, setup, slew, hold and useful skew by swaps between LVT, RVT and
-SLVT on extracted parasitics) and one routed round that buffered the four
-read data nets over the slew limit, and its violation sessions left, as in
-run 37, one M3 spacing marker between VSS and `u_slice3.valid_clear[32]`
-at a kept stack. Its keep-out sessions then obstructed that marker's gap
-for the router: the first, routing that net alone, left a short with a
-neighbouring net, and the second, with that net added, left none and was
-kept (doc/physical.rst, ECO, Keep-out sessions). The ECO took 131 minutes,
-of which the four sessions took 80, and `signoff run` about 29 at 8
-threads; its figures other than routing, wire length (654,091 um) and
-power (82.2712 mW) are run 37's.
+Run 46 (runs/r46_signoff_scan_enable.rst) built A0 from a clean clone at
+the pinned thread counts in 152 minutes to GDS (global-route stage 20,
+route 50, ECO 65), with no other job beside it but a CI dry run and,
+during sign-off, B0's first stages; `signoff run` took 16 minutes at 8
+threads. The ECO's sessions left 6, 6, 3, 1, 1 and 0 router violations, as
+in runs 40 and 43: the supply via stacks at the route stage's markers, the
+Vt round (tree balance, setup, slew, hold and useful skew by swaps between
+LVT, RVT and SLVT on extracted parasitics), one routed round, the violation
+sessions and the keep-out sessions (doc/physical.rst, ECO). Two of the
+recorded figures changed with the shift SDC: `exceptions` from 2 to 1 and
+`timed_endpoints` from 58,856 to 72,654; runs/signoff.csv is run 46's.
 
-The committed A0 views (views/a0) are run 40's (its hand-off views); run
-37's differed in nine Liberty arc values of each corner, within the
-`rebuilt` check's 1%, which passed on them.
+The committed A0 views (views/a0) equal run 46's hand-off views byte for
+byte (`rebuilt` passed): the Liberty models, LEF and pin table are those of
+runs 40 and 43, and the two SDCs follow the current constraints.
 
-The project's own checks (`make checks`, `make check-floorplan`) on run
-40: four-state 0 unknown outputs, SLVT 25.1% synthesised and 23.0% placed,
-scan shift 8 of 8 chains and 13,416 flops in order, floorplan targets met
-(51.9% of the free core placed, aspect 1.500), port registers 21.1 / 28.7 ps from
-the mean (met), and skew 47.2 / 45.5 ps over registers and macro clock pins
-(missed), SS / FF.
+The project's own checks (`make signoff-a0`) on run 46: four-state 0
+unknown outputs; SLVT 25.1% synthesised, 23.0% placed and 20.2% of the
+final database; scan shift 8 of 8 chains and 13,416 flops in order on the
+final database; floorplan targets met on the placed database (51.9% of the
+free core, aspect 1.500); port registers 21.1 / 28.7 ps from the mean
+(met), and skew 47.2 / 45.5 ps over registers and macro clock pins
+(missed), SS / FF, on the final database with the hand-off parasitics.
 
-Worst slack of run 40's sign-off, by mode and corner (ns; setup, hold):
+Worst slack of run 46's sign-off, by mode and corner (ns; setup, hold):
 
 | Mode | SS | TT | FF |
 |---|---|---|---|
 | `func` (core_clk, 0.943 ns) | +0.0051, +0.0045 | +0.0748, +0.0048 | +0.1112, +0.0003 |
-| `shift` (scan_clk, 10 ns) | +6.5609, +0.0045 | +6.6468, +0.0048 | +6.6832, +0.0003 |
+| `shift` (scan_clk, 10 ns) | +6.1024, +0.0045 | +6.3348, +0.0048 | +6.4522, +0.0003 |
+
+The worst `shift` setup path starts at `scan_enable` at every corner; the
+worst `shift` hold path at FF is a functional one, which `shift` now times
+as well, the same as `func`'s.
 
 ## Open items
 
 By class, with the run that gave each figure:
 
-- Clock tree (A0, run 40): the project's skew check gives 47.2 ps, 45.5 ps over
+- Clock tree (A0, runs 40, 43 and 46): the project's skew check gives 47.2 ps, 45.5 ps over
   registers and macro clock pins against 40 ps. The skew is 34.5 / 40.0 ps
   after the tree and 67.1 / 47.8 ps at the end of the global-route stage;
   that growth was not traced. Three attempts stand on record: the tree
@@ -220,12 +231,18 @@ By class, with the run that gave each figure:
   parasitics; it was not changed (run 45: the reference register's late
   arrival at 727.6 ps, against a mean of 674.9 ps). No B0 route has run
   since run 30.
-- Time: the A0 part of `make signoff` took 356 minutes from a clean
-  checkout (run 43), and B0 starts from A0's final database, so `make signoff`,
-  which now builds and signs off both, takes longer than a working session
-  when no build folder survives.
-- Hold at FF is +0.3 ps at sign-off (runs 29 to 40): the Vt round's hold
+- Time: A0 to GDS took 152 minutes from a clean checkout with the machine
+  to itself (run 46; 356 minutes for the whole A0 part beside other jobs in
+  run 43), and B0 starts from A0's final database, so `make signoff`, which
+  builds and signs off both, takes most of a working session when no build
+  folder survives.
+- Hold at FF is +0.3 ps at sign-off (runs 29 to 46): the Vt round's hold
   step did not reach its 5 ps margin on that path, which was not traced.
+- `scan_enable`: the settle time of 900 ps is sign-off's SS slack turned
+  into a wait; the hand-off Liberty models are of `func` and carry no arc
+  from `scan_enable`, and `make scan-enable` reports its figures on the
+  hand-off parasitics, not on sign-off's own. The SS figure binds; the
+  TT corner was not reported by the script.
 - Utilisation: 56.8% of the macro-free core after routing against the
   plan's 50%, from the fences' and the repair's buffers; no unit or macro is
   reduced to meet it.
@@ -276,11 +293,13 @@ from Debian's packages.
 | `make handoff` | abstract LEF, parasitics, SDC of both modes, a Liberty timing model for each corner (each written in a session of its own), pin table, netlist, DEF and GDS in build/flow/handoff |
 | `make handoff-b0` | the same views of B0 in build/b0/handoff |
 | `make views-a0`, `make views-b0` | copy the text views (LEF, Liberty, SDCs, pin table) of a revision into views/, which sign-off's `rebuilt` check holds to the ones just built |
-| `make signoff` | from a clean checkout: A0's flow to GDS, its hand-off views, `signoff run` of every check (build/signoff/full), the project's checks and the floorplan check; then `make signoff-b0` |
-| `make signoff-b0` | B0 from A0's final database: its flow to GDS, its views, `signoff run` of every check (build/signoff/b0), the pin comparison on its routed database, the SLVT, scan-shift and skew checks on its databases, and the power feed points of both revisions |
+| `make signoff` | from a clean checkout: `make signoff-a0`, then `make signoff-b0` |
+| `make signoff-a0` | A0's flow to GDS, its hand-off views, `signoff run` of every check (build/signoff/full), the project's checks on its final database, the floorplan check on its placed database and the `scan_enable` report |
+| `make signoff-b0` | B0 from A0's final database: its flow to GDS, its views, `signoff run` of every check (build/signoff/b0), the pin comparison on its routed database, the SLVT, scan-shift and skew checks on its final database, the `scan_enable` report, and the power feed points of both revisions |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, and the run's main figures written to runs/signoff.csv for sign-off's record check |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make checks` | the project's own checks: four-state reset, SLVT share, scan shift, skew |
+| `make scan-enable` | the worst setup and hold slack from `scan_enable` in shift mode at SS and FF, and the settle time they leave (a report; sign-off judges the paths) |
 | `make picture` | the layout picture, from a database (`PICTURE_DB`, default the routed one after the hold ECO) |
 | `make pictures` | the cells coloured by unit and slice, and the clock tree's routed wires, from the same database |
 | `make pin-table`, `make pins-test` | the pin table of a database (`PINS_DB`), and the pin comparison seen to fail on damaged copies of it |
