@@ -86,7 +86,9 @@ balance; neither reached the stage's repairs. Run 45 is ``make b0-groute``
 with chains shortened by buffers only, on the same database, with the
 figures of the end of its global-route stage. Run 46 is ``make gds`` of A0
 from a clean clone and ``make signoff-a0`` in it, with ``scan_enable``
-timed in ``shift``; its flow figures equal run 43's.
+timed in ``shift``; its flow figures equal run 43's. Run 47 is B0 from run
+46's A0 through its global-route stage, with run 45's figures, and into the
+router, which was stopped after its eleventh pass at 2,656 violations.
 
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DRC     Area um2  Record
@@ -135,6 +137,7 @@ Run    RTL commit     Stage reached        WNS     TNS      Hold    Overflow  DR
 44     c97ea3d        B0 groute (stopped)  --      --       --      0         --      --        r44_b0_chain_shortening.rst
 45     c97ea3d        B0 global route      -13.6   -33.6    -0.2    0         --      --        r45_b0_chain_buffers.rst
 46     c97ea3d        sign-off (ECO)       +5.1    0        +0.3    0         0       9,399     r46_signoff_scan_enable.rst
+47     c97ea3d        B0 route (stopped)   -13.6   -33.6    -0.2    0         2,656   --        r47_b0_route_from_run46.rst
 =====  =============  ===================  ======  =======  ======  ========  ======  ========  ==========================
 
 Runs of the function checks:

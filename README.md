@@ -74,9 +74,11 @@ runs/r45_b0_chain_buffers.rst). Run 45 (`make b0-groute` of `42ad560` on
 run 42's tree-stage database, B0 from run 40's A0) came out of the balance
 at 28.5 / 41.3 ps and ended its global-route stage at 30.5 / 41.8 ps of
 skew over registers, setup -13.6 ps (TNS -33.6 ps), hold -0.2 ps and no
-overflow. B0's route, ECO, views and sign-off, and the release, are open. B0's
-stages were started from run 46's final A0 while it was signed off, and
-were not carried to their end in that session.
+overflow. B0's route, ECO, views and sign-off, and the release, are open. Run 47
+(runs/r47_b0_route_from_run46.rst) built B0 from run 46's final A0: its
+global-route stage gave run 45's figures again, and its router, at 63.4%
+of the free core, still had 2,656 violations after eleven passes (A0: 445)
+and was stopped.
 
 Closed: the specification, the interface specification and the design
 review table (doc/), the protocol model check (`make model`), the reference
@@ -221,15 +223,16 @@ By class, with the run that gave each figure:
   ps with setup -24.9 ps at the stage's end; clock pins behind delay
   chains are not moved by the balance. With such chains shortened by
   buffers (run 45) the stage ended at 30.5 / 41.8 ps, setup -13.6 ps and
-  hold -0.2 ps with no overflow, which is where B0's detailed routing is to
-  start; moving a chain's head to an earlier net as well made the skew
+  hold -0.2 ps with no overflow; from there (run 47) the router converged
+  far slower than A0's (2,656 violations after eleven passes, against 445)
+  and was stopped, with the cause not traced; moving a chain's head to an earlier net as well made the skew
   worse (run 44). The skew at FF stays over 40 ps, and its earliest
   registers were not named. The worst setup path of
   both revisions' global-route stages is an input whose reference register
   the constraints choose before any parasitics are estimated (B0: 52 ps
   after the mean on the global routes), which sign-off chooses on the final
   parasitics; it was not changed (run 45: the reference register's late
-  arrival at 727.6 ps, against a mean of 674.9 ps). No B0 route has run
+  arrival at 727.6 ps, against a mean of 674.9 ps). Run 47 is the first B0 route
   since run 30.
 - Time: A0 to GDS took 152 minutes from a clean checkout with the machine
   to itself (run 46; 356 minutes for the whole A0 part beside other jobs in
