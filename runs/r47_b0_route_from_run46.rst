@@ -5,7 +5,10 @@ Run 47 is ``make b0-gds`` of ``8203302`` in run 46's clone, B0 from run
 46's final A0 (``B0_FROM`` = build/flow), at the pinned thread counts (4
 through the global-route stage, 12 for the router). It ran beside run 46's
 sign-off and was stopped by hand in the route stage's twelfth pass, since
-the router was not converging.
+the router was not converging. The stop ended make and the log's tee, but
+the router's own process ran on without a log for another 30 minutes, and
+was killed then; its later passes were not seen, and a CI dry run shared
+the machine with it for that time.
 
 Global-route stage
 ------------------
